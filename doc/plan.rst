@@ -242,10 +242,15 @@ k + 4. Its west end holds the clock mux. The config decoder, the reset
 register and the power controller sit in the middle of the spine, between
 columns 1 and 2, so that the configuration bus and the resets travel at most
 half the spine. Channels between tiles and at the die edges
-are 12 um or less. The first placed top is 744.012 by 254.880 um, with tiles
+are 12 um or less. The top is 744.012 by 280.800 um, with tiles
 of 171.18 by 85.59 um at a pitch of 183.168 um, channels of 11.988 um between
 tiles, 11.664 um at the west and east edges and 11.88 um at the north and
-south edges, and a spine 59.94 um high. Each spine column has three fenced
+south edges, and a spine 85.86 um high. The spine's height is set by the
+horizontal tracks at its busiest vertical cut. The first placements used a
+spine of 59.94 um, where up to 2,631 placed nets crossed one cut against
+2,310 tracks that the global router counts, and the whole spine overflowed
+(222,502 before extra iterations). At 85.86 um the router counts 3,314
+tracks, so the busiest cut is at 79%. Each spine column has three fenced
 bands: port k's input, output and credit counters in the north band, the
 column's grant copy in the middle, and port k + 4's input, output, link
 clamps, isolation copy and absent copy in the south band. The PHY clamps of
@@ -440,13 +445,16 @@ judged against the tile's own delays, not against a budget.
      - 376
    * - ``scan_out``
      - out
-     - 376
+     - false path
 
 The specification budgets the scan ports for shift mode alone. In the
-functional modes they carry no data, but the spine segments and the tile
-chains still load them, so they get the same 40% of the period as in shift
-mode rather than no constraint. In ``shift`` every data port has 4,000 ps,
-40% of the 10 ns period, on each side.
+functional modes ``scan_in`` still loads the spine segments and the tile
+chains, so it gets the same 40% of the period as in shift mode. ``scan_out``
+follows the last flop of a tile's chain, up to the die's width from the west
+edge, and the tester samples it only while the chains shift at ``scan_clk``.
+Its paths are false in ``func`` and ``func_iso``, and the shift mode times
+them. In ``shift`` every data port has 4,000 ps, 40% of the 10 ns period, on
+each side.
 
 Inputs are driven by BUFx2_ASAP7_75t_L, ``clk`` and ``scan_clk`` by
 BUFx4_ASAP7_75t_L, and every output sees 4 fF. ``scan_mode`` and ``scan_en``
@@ -573,10 +581,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``7892045``. The tile's outline is fixed at
-171.18 by 85.59 um and the top's at 744.012 by 254.880 um, with the tiles at
-a pitch of 183.168 um and a spine of 59.94 um. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+171.18 by 85.59 um and the top's at 744.012 by 280.800 um, with the tiles at
+a pitch of 183.168 um and a spine of 85.86 um. The top's outline was declared
+at 254.880 um with a spine of 59.94 um and grew after the freeze, because the
+global route of the placed top overflowed along the whole spine
+(``runs/fourth_pass.rst``). A later RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1

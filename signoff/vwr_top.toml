@@ -32,8 +32,8 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # scan chain ends in the functional modes: scan_in 40% of the core cycle as in
-# shift; scan_out is read only while the chains shift, so in these modes it
-# keeps 5% of the core cycle for its pad
+# shift; scan_out keeps 5% of the core cycle for its pad, and its paths are
+# false in these modes, since the tester reads it only while the chains shift
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "func_iso"]

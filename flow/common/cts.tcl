@@ -32,6 +32,9 @@ estimate_parasitics -placement
 # setup first, then hold with a margin for the flat timing of the copies
 detailed_placement
 estimate_parasitics -placement
+if {[info exists cts_repair_limits]} {
+  set repair_limits $cts_repair_limits
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$repair_limits
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

@@ -28,7 +28,11 @@ set hooks {
 set tile_size {171.18 85.59}
 set tile_pitch 183.168
 set edge_channel {11.664 11.88}
-set spine_height 59.94
+# The spine is 318 rows high. At 222 rows (59.94 um) up to 2,631 nets of the
+# placed top crossed one vertical cut of it, against 2,310 horizontal tracks
+# that the global router counts there, and the whole spine overflowed. At
+# 85.86 um the router has 3,314, so the busiest cut is at 79%.
+set spine_height 85.86
 set die_width [expr {2 * [lindex $edge_channel 0] + 3 * $tile_pitch + [lindex $tile_size 0]}]
 set die_height [expr {2 * [lindex $edge_channel 1] + 2 * [lindex $tile_size 1] + $spine_height}]
 set core_margin {1.08 1.08 1.08 1.08}
@@ -149,27 +153,33 @@ set clock_min_layer M4
 # are bounded.
 set repair_limits {-repair_tns 0 -max_passes 150 -verbose}
 
+# After the tree, each move took 8 to 12 s and the worst endpoint stood at
+# -102.8 ps from the 139th move to the 180th, where the stage was stopped.
+# The moves there are bounded, and the last-gasp phase is left out.
+set cts_repair_limits {-repair_tns 0 -max_passes 150 -max_iterations 150 -skip_last_gasp -verbose}
+
 # hold
 set hold_margin 5
 
 # global route
 set route_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-# The top overflows in the middle of the spine, where the eight head words
-# cross to the outputs. Its global route took 1 h 51 min with 20 extra
-# iterations and left 1,828 overflow, and the repair after it then made no
-# progress in 10 minutes. In this pass the router stops after 2 extra
-# iterations, the repair at this stage is left out (the tree stage has
-# repaired hold), and the detailed router meets the overflow that is left,
-# with the map in reports/congestion.rpt; the overflow is listed as open.
-set route_congestion_iterations 2
+# On the 85.86 um spine the placed top started with 48,914 overflow, in the
+# rows beside the north and south bands, and after 10 extra iterations (10
+# minutes) had none left across the spine and 1,057 on M3 and M5 over the
+# south tiles, on the ideal clock net and three nets that reach the south
+# channel. The stage allows 20, and the detailed router meets what is left,
+# with the map in reports/congestion.rpt. The repair at this stage is left
+# out, since the tree stage has repaired hold and each setup move takes
+# seconds here.
+set route_congestion_iterations 20
 set route_allow_congestion 1
 set grt_repair 0
 
 # detailed route
-# One pass in this first full pass: the global route alone took 80 minutes
-# with its extra iterations, and the pass is to find every miss, so the
-# markers that remain are listed.
-set route_iterations 0
+# Five passes, as at the tile, on more threads than the other stages, since
+# the router is most of the top's run time.
+set route_iterations 4
+set route_thread_count 10
 
 # fill after routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

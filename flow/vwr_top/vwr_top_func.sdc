@@ -38,12 +38,14 @@ set_input_delay {*}$outside -max 470 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
 # scan chain ends
-# scan_in takes 40% of the cycle outside, as in shift. scan_out is read by the
-# tester only while the chains shift at scan_clk, which the shift mode times;
-# in the functional modes it keeps 5% of the core cycle for its pad and must
-# otherwise arrive within the cycle, since the last flop of a tile's chain lies
-# up to the die's width from the west edge.
+# scan_in takes 40% of the cycle outside, as in shift.
 set_input_delay {*}$outside -max 376 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 47 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# The tester reads scan_out only while the chains shift at scan_clk, which
+# the shift mode times. In these modes the pin follows the last flop of a
+# tile's chain, up to the die's width from the west edge, and nothing samples
+# it, so its paths are false.
+set_false_path -to [get_ports {scan_out[*]}]
