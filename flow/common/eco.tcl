@@ -12,14 +12,27 @@ set_wire_rc -clock -layer M5
 # A level that leaves the repair out keeps the routed database as it is. It
 # is written ahead of extraction, which drops the router's patches: the
 # second pass's tile, saved after it, had no patch left, and sign-off found
-# 16,585 min-area markers on it.
+# 16,585 min-area markers on it. A level may still size the drivers of the
+# nets over the slew limit (below).
 set keep_routed [expr {[info exists eco_repair] && !$eco_repair}]
-if {$keep_routed} {
+set slew_repair [expr {[info exists eco_slew_repair] && $eco_slew_repair}]
+if {$keep_routed && !$slew_repair} {
   save_stage 5_3_eco.odb
 }
 
 # slack on the routed wires
-extract_corners $build/5_3_eco.spef {ss tt ff}
+# The extractor drops the router's patches from the database that it reads,
+# so where drivers are sized here the wires are extracted in a session of
+# their own and this one keeps its patches.
+if {$slew_repair} {
+  exec openroad -exit -no_init -threads $thread_count flow/common/eco_extract.tcl >@ stdout 2>@ stderr
+  rename_clashing_nets
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/5_3_eco.spef
+  }
+} else {
+  extract_corners $build/5_3_eco.spef {ss tt ff}
+}
 set report $build/reports/5_3_eco.txt
 utl::redirectFileBegin $report
 puts "before"
@@ -29,7 +42,7 @@ report_worst_slack -min -digits 1
 utl::redirectFileEnd
 
 # A level can leave the repair out, and the stage then only reports.
-if {$keep_routed} {
+if {$keep_routed && !$slew_repair} {
   exit 0
 }
 
@@ -51,20 +64,24 @@ foreach inst [$block getInsts] {
 # of 10 pins); without them, the first cell swap crashed OpenROAD in the
 # global router's callback (addDirtyNet), also with the router left unset
 # until after the repair. So both levels leave it out (eco_repair 0).
-estimate_parasitics -placement
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-if {[catch {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_limits
-  repair_timing -hold -hold_margin $eco_hold_margin
-} message]} {
-  utl::redirectFileAppendBegin $report
-  puts "routed repair stopped, the routed database is kept: $message"
-  utl::redirectFileEnd
-  puts "routed repair stopped, the routed database is kept: $message"
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-  exit 0
+if {$slew_repair} {
+  source flow/common/eco_slew.tcl
+} else {
+  estimate_parasitics -placement
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/5_3_eco.spef
+  }
+  if {[catch {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_limits
+    repair_timing -hold -hold_margin $eco_hold_margin
+  } message]} {
+    utl::redirectFileAppendBegin $report
+    puts "routed repair stopped, the routed database is kept: $message"
+    utl::redirectFileEnd
+    puts "routed repair stopped, the routed database is kept: $message"
+    file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+    exit 0
+  }
 }
 foreach inst [$block getInsts] {
   if {[dict exists $routed [$inst getName]]} {
@@ -80,17 +97,34 @@ foreach inst [$block getInsts] {
 
 # nets of new, resized or moved cells are routed again
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  lappend changed [$inst getBBox]
+}
+
+# The neighbours of a changed cell in its row are routed again too. With
+# their old wires kept, the detailed router found no access point on a
+# neighbouring flop's D pin (DRT-1231) and stopped.
+set reach [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach other $changed {
+    if {[$box xMax] + $reach < [$other xMin] || [$box xMin] - $reach > [$other xMax] ||
+        [$box yMax] <= [$other yMin] || [$box yMin] >= [$other yMax]} {
+      continue
     }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
   }
 }
 dict for {name net} $touched {
@@ -116,8 +150,55 @@ foreach net [$block getNets] {
 global_route -congestion_iterations 100
 global_connect
 
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-  -droute_end_iter $route_iterations -or_seed 1 -verbose 1
+# A pin whose access points the kept wires of other nets cover stops the
+# router (DRT-1231), on the routed tile at a flop beside a resized buffer.
+# The nets of that cell and of the cells within 2 um of it then lose their
+# wires too, and the router starts again, at most five times.
+proc release_around {pin_name} {
+  global block reach
+  set inst [$block findInst [lindex [split $pin_name /] 0]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for the pin $pin_name"
+  }
+  set centre [$inst getBBox]
+  set released 0
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$box xMax] + $reach < [$centre xMin] || [$box xMin] - $reach > [$centre xMax] ||
+        [$box yMax] + $reach < [$centre yMin] || [$box yMin] - $reach > [$centre yMax]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+  }
+  puts "eco: $released nets around $pin_name routed again"
+}
+
+set attempt_log $build/reports/5_3_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectFileBegin $attempt_log
+  set failed [catch {
+    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+      -droute_end_iter $route_iterations -or_seed 1 -verbose 1
+  } message]
+  utl::redirectFileEnd
+  set handle [open $attempt_log]
+  set text [read $handle]
+  close $handle
+  puts $text
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "eco: detailed route stopped: $message"
+  }
+  release_around $pin_name
+}
 save_stage 5_3_eco.odb
 
 extract_corners $build/5_3_eco.spef {ss tt ff}

@@ -103,3 +103,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # (flow/common/eco.tcl), so the stage only reports the extracted slack.
 set eco_repair 0
 set eco_hold_margin 2
+
+# Sizing the drivers of the nets over the slew limit (eco_slew.tcl) is left
+# out too. On the third pass's routed tile it cleared the slew misses in its
+# own estimate with 10 larger drivers and 3 buffers, but the 416 nets that it
+# routed again left setup at -71.8 ps, from a reset buffer whose net grew to
+# 55 fF, and two new shorts.
+set eco_slew_repair 0
+set slew_buffer BUFx12f_ASAP7_75t_L

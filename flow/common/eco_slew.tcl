@@ -1,0 +1,102 @@
+# drivers of the nets over the slew limit
+# The resizer cannot run on the routed database (eco.tcl), so each net that
+# breaks Liberty's slew limit on the extracted wires gets a driver of the same
+# function with at least twice the drive, or a buffer where its driver is
+# already the strongest of its kind.
+proc drive_variants {master_name} {
+  global dont_use
+  if {![regexp {^(.*x)\d+(p\d+)?f?(_ASAP7_75t_.+)$} $master_name -> stem fraction tail]} {
+    return {}
+  }
+  set variants {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[string first $stem $name] != 0 || [string range $name end-[expr {[string length $tail] - 1}] end] ne $tail} {
+        continue
+      }
+      if {![regexp {^x\d+(p\d+)?f?$} [string range $name [string length $stem]-1 end-[string length $tail]]]} {
+        continue
+      }
+      set banned 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {!$banned && [llength [get_lib_cells -quiet */$name]]} {
+        lappend variants [list $name [drive_strength $name]]
+      }
+    }
+  }
+  return [lsort -real -index 1 $variants]
+}
+
+proc drive_strength {master_name} {
+  regexp {x(\d+)(p\d+)?f?_ASAP7} $master_name -> whole fraction
+  return [expr {$whole + ($fraction eq "" ? 0 : 0.5)}]
+}
+
+# Slews are read on the extracted wires of the old nets, so a driver that
+# is still over after its swap is sized again, up to three rounds.
+set block [ord::get_db_block]
+set buffered 0
+set sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::redirectStringEnd]
+  set drivers [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      error "slew repair: $pin_name is not an instance pin"
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "slew repair: net [get_full_name $net] has no single driving pin"
+    }
+    dict set drivers [get_full_name $driver] [get_full_name $net]
+  }
+  puts "slew repair, round $round: [dict size $drivers] driving pins"
+  if {![dict size $drivers]} {
+    break
+  }
+
+  dict for {driver_name net_name} $drivers {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver_name]]]
+    set master_name [[$inst getMaster] getName]
+    set drive [drive_strength $master_name]
+    set choice ""
+    foreach variant [drive_variants $master_name] {
+      lassign $variant name variant_drive
+      if {$variant_drive > $drive} {
+        set choice $variant
+        if {$variant_drive >= 2 * $drive} {
+          break
+        }
+      }
+    }
+    if {$choice ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+      incr sized
+      puts "slew repair: [$inst getName] $master_name to [lindex $choice 0]"
+    } else {
+      incr buffered
+      insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] \
+        -buffer_name slew_buffer_$buffered -net_name slew_buffer_net_$buffered
+      puts "slew repair: $net_name buffered, its driver [$inst getName] is $master_name"
+    }
+  }
+}
+
+utl::redirectFileAppendBegin $report
+puts "slew repair: $sized drivers sized, $buffered buffers"
+report_check_types -max_slew -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+utl::redirectFileEnd
