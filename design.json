@@ -73,7 +73,8 @@
       "+test=contention",
       "+test=credits",
       "+test=contexts",
-      "+test=slots"
+      "+test=slots",
+      "+test=overload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -323,9 +323,9 @@ package vwr_bench_pkg;
       push_word(p, stimulus.word());
     endfunction
 
-    function void push_read(int p, int target, bit [11:0] address);
+    function void push_read(int p, int target, bit [11:0] address, int gap = 0);
       reads_sent[p]++;
-      push_word(p, config_header(1'b1, target, address));
+      push_word(p, config_header(1'b1, target, address), gap);
       push_word(p, stimulus.word());
       push_word(p, stimulus.word());
     endfunction
@@ -1669,6 +1669,45 @@ package vwr_bench_pkg;
       check_status(ALL, "after header slots");
     endtask
 
+    // two sources into each of ports 4 and 7 at more than the port's rate, so that the port moves a
+    // word in every cycle only if the crossbar always sends the frame that its window releases next
+    task run_overload();
+      schedule plan = new;
+      longint tx_before [PORTS];
+      // The tags pass 0x13FF while the rates are measured. Neighbouring tags differ in the upper
+      // half of the 21-bit key only where the lower one ends in five ones, and there the order of
+      // two frames rests on the carry through that half.
+      bit [15:0] tag = 16'h13FA;
+      start_run(ALL, 4'b0000);
+      feed_flat = 1'b1;
+      plan.frame(1, 0, 14, 4, 1'b0);
+      plan.frame(1, 16, 14, 4, 1'b1);
+      plan.frame(5, 0, 12, 6, 1'b0);
+      plan.frame(5, 14, 16, 4, 1'b1);
+      plan.frame(6, 0, 30, 7, 1'b1);
+      plan.frame(3, 0, 20, 2, 1'b0);
+      plan.frame(3, 22, 8, 7, 1'b1);
+      plan.build_receive();
+      configure(ALL, plan, null, tag);
+      tx_before = tx_count;
+      stream(8'b0110_1010, plan, tag, 16);
+
+      // reads of port 2 at a spacing that walks across the frames of source 3 to that port
+      for (int k = 0; k < 6; k++) push_read(2, 6, ADDR_SLOT_SHADOW + 12'(k), 50);
+
+      // Measured from the first frame word on both ports: once a window holds words of both its
+      // sources, a grant out of key order hides behind them.
+      while (tx_count[4] == tx_before[4] || tx_count[7] == tx_before[7]) tick();
+      mark();
+      ticks(500);
+      require_rates(8'h00, 8'b1001_0000, 1000, "two sources into one port");
+      settle("two sources into one port", 4000);
+
+      // a lost response holds every later read
+      if (errors != 0) return;
+      check_status(ALL, "after two sources into one port");
+    endtask
+
     function new(string name, int run_seed);
       test_name = name;
       seed = run_seed;
@@ -1716,6 +1755,7 @@ package vwr_bench_pkg;
         "credits": run_credits();
         "contexts": run_contexts();
         "slots": run_slots();
+        "overload": run_overload();
         default: fail({"unknown test ", test_name});
       endcase
       finish_run();
