@@ -191,13 +191,42 @@ def clamp_probes(text, cell_outputs, tile_outputs, work, problems):
         raise CheckFailed("the netlist holds no module vwr_top")
     port_outputs = set(re.findall(r"^\s*output (?:\[[^\]]+\] )?(\w+);", top.group(2), re.M))
 
-    # drivers and readers of every net; a reader outside the clamps is None
-    driver = {}
-    readers = {}
+    # Repair puts buffers of its own, outside the clamps' hierarchy, between
+    # a clamp's inverter and its gate. A buffer whose input a clamp drives
+    # counts as part of that clamp, through chains of such buffers.
+    instances = []
+    owner_of = {}
     for match in INSTANCE.finditer(top.group(2)):
         cell, instance, body = match.group(1), match.group(2).strip(), match.group(3)
         clamp = re.match(r"\\(u_clamp_\w+)\.", instance)
-        clamp = clamp.group(1) if clamp else None
+        instances.append((cell, instance, body, clamp.group(1) if clamp else None))
+        outputs = tile_outputs if cell.startswith("vwr_tile") else cell_outputs.get(cell, set())
+        if clamp:
+            for pin, expression in PIN.findall(body):
+                if pin in outputs:
+                    for token in TOKEN.findall(expression):
+                        owner_of[token.strip()] = clamp.group(1)
+    buffers = []
+    for cell, instance, body, clamp in instances:
+        if clamp is None and cell.startswith("BUF"):
+            pins = dict(PIN.findall(body))
+            if "A" in pins and "Y" in pins:
+                buffers.append((instance, pins["A"].strip(), pins["Y"].strip()))
+    absorbed = {}
+    changed = True
+    while changed:
+        changed = False
+        for instance, net_in, net_out in buffers:
+            if instance not in absorbed and net_in in owner_of:
+                absorbed[instance] = owner_of[net_in]
+                owner_of[net_out] = owner_of[net_in]
+                changed = True
+
+    # drivers and readers of every net; a reader outside the clamps is None
+    driver = {}
+    readers = {}
+    for cell, instance, body, clamp in instances:
+        clamp = clamp or absorbed.get(instance)
         outputs = tile_outputs if cell.startswith("vwr_tile") else cell_outputs.get(cell, set())
         for pin, expression in PIN.findall(body):
             for token in TOKEN.findall(expression):
