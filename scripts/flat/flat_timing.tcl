@@ -12,7 +12,6 @@ foreach name {TILE_NETLIST TILE_SPEF TOP_NETLIST TOP_SPEF} {
   }
 }
 
-suppress_message STA 1212
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set found [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
