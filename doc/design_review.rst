@@ -85,7 +85,10 @@ Bench runs are named by their ``+test`` argument.
      - Timing of the top in ``func``. At the second placement
        (``runs/top_second_place.rst``) the PHY isolation copies miss by 92 ps
        and the link copies' paths to ``scan_out`` by 159 ps, each for want of
-       buffering that repair did not reach. Open until the routed top.
+       buffering that repair did not reach. Since the fourth pass the paths
+       to ``scan_out`` are false in the functional modes, and the PHY copy
+       of column 3 misses by 93.8 ps into ``phy7_tx_data`` at placement
+       (``runs/fourth_pass.rst``). Open.
 
    * - R9
      - A slot-table write reached tile 0 at word 4 of a cycle, so a frame ended
@@ -112,8 +115,11 @@ Bench runs are named by their ``+test`` argument.
        with the word crossing a cycle later, and the FIFO and counter next
        values are chosen last by the grant. The third placement misses by
        269.8 ps before setup repair and 56.8 ps on its worst endpoint during
-       it, ideal clocks (``runs/third_pass.rst``). The finding stays open
-       until the routed top.
+       it, ideal clocks (``runs/third_pass.rst``). On the taller spine of
+       the fourth pass the grant paths miss by 51.3 ps into an input FIFO
+       and 83.9 ps into an output register at placement, and the top misses
+       by 147.9 ps after its tree, where the register clocks spread from 414
+       to 840 ps (``runs/fourth_pass.rst``). The finding stays open.
    * - R11
      - The tile outline was sized with plain flops and would have started at
        58.9% utilization.
@@ -138,7 +144,10 @@ Bench runs are named by their ``+test`` argument.
        M8 straps at a 5 um pitch the top gives 1.557%, 1.714% and 1.614% on
        a copy of that database. The third pass's tile gives 0.31% on VDD by
        sign-off and 0.390% and 0.400% by the own maps, at local spots in the
-       pack region (``runs/third_pass.rst``). The finding stays open.
+       pack region (``runs/third_pass.rst``). On the fourth pass's taller
+       die the own maps of the top's global-route database give VDD 2.286%,
+       VDD_SW 1.729% and VSS 1.500%, VDD worst along the south channel
+       (``runs/fourth_pass.rst``). The finding stays open.
    * - R13
      - The cell budget counted one cell for each Benes switch.
      - minor
@@ -224,12 +233,11 @@ Bench runs are named by their ``+test`` argument.
        every run; with the read-back of every shadow table entry and the
        slots run it catches 28 of 30 and 19 of 20, and its survivors 12, 26
        and 91 are explained in the bench's notes. Since the crossbar
-       restructure four more survive in the top's draw (4 and 94, the
+       restructure four more survived in the top's draw (4 and 94, the
        response kept out of a data grant at one output; 12, a bit of a key
-       comparison; 14, one pair's order bit when one head moves); they are
-       open and need bench runs that meet those cases (a read response to a
-       port that receives traffic in the same cycle, and keys that differ
-       in that bit).
+       comparison; 14, one pair's order bit when one head moves). The
+       ``overload`` run catches 12, 14 and 94, and 4 changes no output, as
+       the bench's notes explain.
      - ``signoff run --only mutants`` in CI for the top;
        ``signoff run signoff/vwr_tile.toml --only lock,design,bench,mutants``
        for the tile (``runs/third_pass.rst``).

@@ -184,3 +184,36 @@ single runs are in this folder.
      - 53,334
      -
      - ``third_pass.rst``
+   * - fourth pass, top of ``640e927`` (85.86 um spine)
+     - top
+     - detailed placement
+     - -93.8
+     - -40,832
+     - +6.9 (FF, ideal clocks)
+     - 48,914 before extra iterations (3_3 placement)
+     -
+     - 56,510
+     - 125,112
+     - ``fourth_pass.rst``
+   * - fourth pass, top of ``beacadb``
+     - top
+     - clock tree and repair
+     - -147.9
+     - -207,311
+     - -9.9 (FF), 7,798 hold buffers
+     -
+     -
+     -
+     - 126,140
+     - ``fourth_pass.rst``
+   * - fourth pass, top of ``beacadb``
+     - top
+     - global and detailed route, fill, extraction, GDS
+     - -244.0 (flow's extraction); flat SS -244.0
+     - -319,642
+     - -43.4 (flow); flat -46.3 (FF), -35.0 (SS)
+     - 604 (20 extra iterations)
+     - 65 markers after five passes; 4 shorts in sign-off's lvs
+     - 66,160 without taps
+     - 126,140
+     - ``fourth_pass.rst``

@@ -21,17 +21,16 @@ column:
 - **Third pass, tile**: `make tile-gds` on the tile of commit `4fe8347`,
   then `signoff run signoff/vwr_tile.toml` on it, every check in `func` and
   `shift` at SS, TT and FF, and the own tile checks (`runs/third_pass.rst`).
-- **Third pass, top**: the top's stages through its clock tree on the RTL and
-  settings of commit `d280e8e`, synthesized while the flops stored their true
-  value (`7195642`, taken back in `4fe8347`), with the views of the release
-  run's tile (`runs/third_pass.rst`). Not routed.
+- **Fourth pass, top**: the top's stages from synthesis to GDS in the
+  working tree, through placement with the files of commit `640e927` and
+  from the clock tree on with those of `beacadb`, linked against the views
+  of the third pass's tile, then `signoff run signoff/vwr_top.toml` on it
+  (`runs/fourth_pass.rst`).
 - **Release run**: `make signoff` in a clean clone of commit `9e1e304`
   (`runs/tile_second_pass.rst`), the last run of that kind.
-- **Function**: the CI run (`make ci`) on a clean clone of commit
-  `136b411` for the top's bench, coverage and mutants, repeated by
-  `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-  `7c4f322` with the same figures and survivors, and the tile's sign-off
-  run for the tile's draw.
+- **Function**: `.ci/run` on a clean clone of the commit that added this line
+  steps passed), which runs the top's bench, coverage and mutants through
+  `signoff`, and the tile's sign-off run for the tile's draw.
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, with ideal clocks before the tree and propagated clocks after
@@ -41,8 +40,8 @@ it.
 |---|---|---|---|
 | link rate, every port, both directions | 1000 permille | 1000 | function, `test=workload` |
 | latency port to port, no contention | at most 24 cycles | 18 | function, `test=latency` |
-| bench runs | all pass, under 40 s | 15 of 15 items pass (11 runs, 28.5 s of simulation) | function |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20; survivors 4, 12, 14, 94, 97, 106, 108, of which 4, 12, 14 and 94 are new with the crossbar restructure and still need better bench runs (review finding R21) | function (CI) |
+| bench runs | all pass, under 40 s | 16 of 16 items pass (12 runs, 30.4 s of simulation) | function, with `test=overload` |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, of which 4 changes no output (`tb/README.rst`) and the others are those of review finding R21 | function, with `test=overload` |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 12, 26, 91 (`tb/README.rst`) | third pass, tile sign-off |
 | coverage | 90% of lines and branches | pass (3 of 3 items) | function (CI) |
 | tile setup at placement | within 47 ps of 941 ps | -0.4 ps, hold -0.7 ps | third pass, tile |
@@ -52,56 +51,72 @@ it.
 | tile timing, routed and extracted | setup and hold met at every corner | setup +1.0 ps, hold +2.0 ps by sign-off over 51,166 endpoints (+1.8 and +1.5 ps in the flow's own extracted timing) | third pass, tile |
 | tile cells | about 27,000 | 39,532 synthesized, 42,902 placed at W = 4, 47,680 routed | third pass, tile, `runs/window_depth.rst` |
 | tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 55% placed, 60.4% routed | third pass, `make tile-check` |
-| SLVT share | at most 32% at each level | tile 0.8% routed; top 1.2% placed | third pass, `make tile-check`, top `paths.txt` |
-| top setup at placement | within 47 ps of 941 ps | -269.8 ps before setup repair; -84.9 ps after it (TNS -15.8 ns), of which the grant paths -59.8 ps and a scan output -84.9 ps | third pass, top |
-| top after the clock tree | setup and hold met | -160.5 ps before repair (TNS -40.3 ns, 2,643 endpoints); its setup repair stood at -102.8 ps after 175 to 180 moves (25 to 35 minutes) and was stopped twice, so no hold figure | third pass, top |
-| top global route | no overflow | not run on this pass | third pass, top |
-| top detailed route | no marker | not run | |
-| top cells of its own | about 17,000 | 53,334 placed (13,403 buffers, 7,420 flops; with the true-value flops of `7195642`) | third pass, top |
-| top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 254.9 um, channels 11.664 to 11.988 um, spine 59.94 um | `runs/top_first_place.rst` |
+| SLVT share | at most 32% at each level | tile 0.8% routed; top 1.4% placed | third pass, `make tile-check`; fourth pass, top `paths.txt` |
+| top setup at placement | within 47 ps of 941 ps | -93.8 ps (TNS -40.8 ns) at a PHY output of tile 7; crossbar data -76.0, grant paths -51.3 and -83.9, tile into the order comparators -71.8 ps (listed open) | fourth pass, top |
+| top after the clock tree | setup and hold met | setup -147.9 ps (TNS -207.3 ns), hold -9.9 ps after 7,798 hold buffers; register clocks from 414 to 840 ps at SS | fourth pass, top |
+| top global route | no overflow | 604 after 20 extra iterations (48,914 at global placement), all vertical, on four nets that cross a south tile | fourth pass, top |
+| top detailed route | no marker | 65 markers after five passes (27,987 after the first), 2 h 04 min on 10 threads; 36 shorts, 30 of them where two of those nets cross the south tiles' M6 supply pins | fourth pass, top |
+| top timing, routed and extracted | setup and hold met | setup -244.0 ps (TNS -319.6 ns), hold -43.4 ps in the flow's own extracted timing | fourth pass, top |
+| top cells of its own | about 17,000 | 56,510 placed, 66,160 routed without taps (7,420 flops, 7,798 hold buffers) | fourth pass, top |
+| top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
-| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the routed tile (third pass); 32 of 32 on the top after its tree in the second pass | `make scan-sim-tile scan-sim-top` |
+| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the routed tile (third pass); 32 of 32 on the routed top with the routed tile's netlist (fourth pass) | `make scan-sim-tile scan-sim-top` |
 | reset, four-state | no control output unknown after reset | none unknown, 8 ports, on the RTL of `d1a1901` and in the CI run | `make xsim-reset` |
-| isolation | no unknown past a clamp with the south row unknown | 1,208 clamp outputs defined, north ports pass 16 frames each, on the third pass's synthesized top; not run on a final top netlist | `make xsim-iso` |
-| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed: VDD 0.31% (miss) and VSS within 0.3% by sign-off at 8.64 mW, 0.390% and 0.400% by the own maps at 21.8 mW; top, by the own maps with the grid of `74f94f9` rebuilt on a copy of the second pass's tree database, each tile at 22.0 mW: VDD 1.557%, VDD_SW 1.714%, VSS 1.614% (2.114%, 2.657% and 3.186% with the old grid) | `runs/third_pass.rst`, `make ir-top` |
+| isolation | no unknown past a clamp with the south row unknown | 1,251 clamp outputs defined, north ports pass 16 frames each, on the routed top's netlist (fourth pass, after the check was taught to count repair buffers inside a clamp) | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
+| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed: VDD 0.31% (miss) and VSS within 0.3% by sign-off at 8.64 mW, 0.390% and 0.400% by the own maps at 21.8 mW (third pass); top, by the own maps on the fourth pass's global-route database: VDD 2.286% (miss, along the south channel), VDD_SW 1.729%, VSS 1.500% | `runs/third_pass.rst`, `runs/fourth_pass.rst`, `make ir-top` |
 
 ## Sign-off
 
 `signoff run signoff/vwr_tile.toml` ran on the third pass's routed tile,
 every check in `func` and `shift` at SS, TT and FF
-(`build/signoff/vwr_tile`, `runs/third_pass.rst`). The top's sign-off did
-not run, since the top has no routed layout; its functional checks and
-early sign-off pass in CI.
+(`build/signoff/vwr_tile`, `runs/third_pass.rst`); the tile is unchanged in
+the fourth pass. `signoff run signoff/vwr_top.toml` ran on the fourth pass's
+routed top in three parts, each with its own `--out`: the decks (`drc`,
+`lvs`), the timing-free checks, and the rest.
 
-| check | tile |
-|---|---|
-| lock, design, bench, coverage | pass |
-| mutants | pass: 28 of 30, 19 of 20 in control (survivors 12, 26, 91) |
-| size, equiv, structure, crossings, placement, grid, corners, parasitics, sdc, constrained, exceptions | pass |
-| slack | pass: setup +1.0 ps, hold +2.0 ps over 51,166 endpoints, every mode and corner |
-| power | pass: 8.64 mW at TT |
-| drc | pass on the 36 windows that the deck ran on |
-| gatesim | pass (22 of 22) when run again alone after the output's response-field check was made to wait for a reset; in the full run it failed every run, firing from the random start before reset |
-| ir | fail: VDD 0.31% against 0.3% at a clock buffer of the pack region; VSS passes |
-| rtl | open: every flop holds the inverse of its RTL register (see Open items) |
-| clocks | open: clock slew 69.7 ps at TT on 13 register clock pins (limit 60 ps) |
-| electrical | open: 99 pins over the slew limit at SS, worst 409 ps in the schedule registers' read select |
-| routing, lvs | open: the router's 6 markers, among them one M2 short |
-| record | open: no `runs/signoff.csv` row yet |
-| frozen, macros, antenna, rebuilt, levels, goals, faults | not applicable (nothing frozen, no macro, no antenna rules, nothing listed) |
+| check | tile (third pass) | top (fourth pass) |
+|---|---|---|
+| lock, design, bench, coverage | pass | pass |
+| mutants | pass: 28 of 30, 19 of 20 in control (survivors 12, 26, 91) | pass: 29 of 30, 17 of 20 (survivors 4, 97, 106, 108) |
+| size, structure, crossings, placement, grid | pass | pass |
+| gatesim | pass (22 of 22) when run again alone after the output's response-field check was made to wait for a reset | pass (24 of 24) |
+| equiv | pass | fail: 32 tile `scan_in` pins, stitched by the flow, differ from the synthesized netlist; `[[inserted]]` takes only ports of the top (a `tool:` row) |
+| rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
+| lvs | open: one M2 short | open: 4 shorts, two of them nets across the south tiles' supply pins |
+| routing | open: the router's 6 markers | open: the router's 65 markers after five passes, 36 of them shorts |
+| drc | pass on the 36 windows that the deck ran on | not finished: the deck was still running on the 386 MB GDS when the session ended |
+| slack | pass: setup +1.0 ps, hold +2.0 ps over 51,166 endpoints, every mode and corner | open, and not judged in full: sign-off's sessions that finished (func SS, and FF in every mode) give setup -244.0 ps at SS and hold -50.6 ps at SS, -43.4 ps at FF |
+| electrical | open: 99 pins over the slew limit at SS, worst 409 ps in the schedule registers' read select | open, not judged in full: about 850 pins over the slew limit at SS and 480 at FF in those sessions |
+| clocks | open: clock slew 69.7 ps at TT on 13 register clock pins (limit 60 ps) | not finished |
+| power | pass: 8.64 mW at TT | not finished |
+| ir | fail: VDD 0.31% against 0.3% at a clock buffer of the pack region; VSS passes | not finished; the own maps give VDD 2.286% against 2.1% (row in `signoff/pending`) |
+| corners, parasitics, sdc, constrained, exceptions | pass | not finished (sdc, constrained and exceptions pass in the early run on the synthesized top) |
+| macros, levels, goals, faults | not applicable | not finished |
+| record | open: no `runs/signoff.csv` row yet | open: the same |
+| frozen, antenna, rebuilt | not applicable (nothing frozen, no antenna rules, nothing listed) | not applicable |
 
 Every open check is a row in `signoff/pending` with its figure and cause.
-The own maps of the routed tile (`make ir-tile`, feed points from the
-second pass's top tree, 21.8 mW over 1,000 busy cycles) give 0.390% on VDD
+The top's sign-off had not finished when the session ended: after about
+90 minutes it stood in its timing sessions (4 of 9 done) and the DRC deck,
+so its verdict is not known; the rows of the checks that did not finish give the figures that
+their sessions or the own checks had written. The own maps of the routed
+tile (`make ir-tile`, 21.8 mW over 1,000 busy cycles) give 0.390% on VDD
 and 0.400% on VSS against 0.3%, at two local spots in the pack region.
+Flat timing of the routed top (`scripts/flat/flat_timing.tcl`, one session
+a corner as `make flat-timing` runs it, each tile copy with its own wires) gives in `func` setup -244.0 ps and hold -35.0 ps at SS, setup
+-5.1 ps and hold -42.8 ps at TT, setup +41.0 ps and hold -46.3 ps at FF,
+and in `func_iso` at SS the same as in `func`; `func_iso` at TT and FF did
+not finish.
 
 ## make signoff
 
 The last `make signoff` is the release run of the second pass, in a clean
-clone of `9e1e304` (17:52 to 20:42 UTC on 2026-12-20). The third pass ran
-its stages and checks in the working tree instead, because the top could
-not reach a routed layout in the session. The release run ended with 5
-steps passed and 8 failed (`runs/tile_second_pass.rst`):
+clone of `9e1e304` (17:52 to 20:42 UTC on 2026-12-20). The third and
+fourth passes ran their stages and checks in the working tree instead,
+because a rebuild of both levels from a clean checkout (the top's detailed
+route alone took 2 h 04 min) did not fit in a session beside the work. The
+release run ended with 5 steps passed and 8 failed
+(`runs/tile_second_pass.rst`):
 
 | step | outcome |
 |---|---|
@@ -117,9 +132,13 @@ steps passed and 8 failed (`runs/tile_second_pass.rst`):
 ## RTL freeze
 
 The RTL is frozen at commit `7892045`, with the tile's outline fixed at
-171.18 x 85.59 um and the top's at 744.012 x 254.880 um. Later RTL changes
-need a reason from a report, a review finding or a failing test; each is a
-row of the plan's RTL freeze table. Made since the last landing:
+171.18 x 85.59 um. The top's outline, declared at 744.012 x 254.880 um with
+a spine of 59.94 um, is 744.012 x 280.800 um since `640e927`, with a spine
+of 85.86 um, because the global route of the placed top overflowed along
+the whole spine (`runs/fourth_pass.rst`). Later RTL changes need a reason
+from a report, a review finding or a failing test; each is a row of the
+plan's RTL freeze table. No RTL changed in the fourth pass. The changes of
+the third pass were:
 
 - each spine column keeps its own copy of last cycle's order, the grant is
   registered beside the destination, and the granted word crosses the spine
@@ -135,28 +154,57 @@ row of the plan's RTL freeze table. Made since the last landing:
   `phy_tx_ready` at its inputs rather than at its clock gates (`d1a1901`,
   from the tile's tree at -33.0 ps).
 
+## Closed in the fourth pass
+
+- The top's global route clears its horizontal overflow since the spine is
+  85.86 um high (`640e927`), and the top reaches a routed database, fill,
+  extraction and GDS (`beacadb`).
+- `signoff run` ran on the routed top (partly, see Sign-off), with
+  lock, design, bench, coverage, mutants, size, structure, crossings,
+  placement, grid and gatesim passing.
+- The scan shift simulation passes on all 32 chains of the routed top, and
+  the isolation simulation passes on the routed top's netlist (`e0a48db`).
+- The bench's `overload` run catches top mutants 12, 14 and 94
+  (`ae0699c`); mutant 4 is shown to change no output.
+- `scan_out` paths are false in the functional modes, with the reason in
+  the constraints and the plan (`640e927`).
+
 ## Open items
 
-- The top is placed and through its tree on this pass's RTL, but not
-  routed: its grant paths miss by about 60 ps at placement and 160 ps after
-  the tree, its setup repair after the tree takes about 8 s a move, and no
-  global route ran on this placement. So the top has no GDS, no sign-off
-  run, no flat timing and no isolation simulation of a final netlist. The
-  top's netlist of this pass stored true flop values; the next top run takes
-  the committed mapping and the views of the third pass's tile.
-- The tile's sign-off failures in `signoff/pending`.
-- Sign-off's rtl check fails on every tile built with the committed flop
-  mapping, because each flop holds the inverse of its RTL register; the
-  mapping that stores true values passes the check but leaves the tile
-  unroutable at its frozen outline (`runs/third_pass.rst`).
+- Top timing. The top misses by 93.8 ps at placement and by 244.0 ps
+  routed. The taller spine lengthened the crossbar wires, setup repair works
+  only on the worst endpoint, and the order comparators are ten-stage
+  ripple chains (310 ps). After the tree the register clocks spread from
+  414 to 840 ps, because the tree builder puts the tiles and the input
+  FIFOs' clock gates on one macro tree, and hold repair then adds 7,798
+  buffers. A trial that hung the tiles on the finished tree brought the
+  registers within 28 ps of each other (10th to 90th percentile) but not
+  the slack (`runs/fourth_pass.rst`).
+- Top routing. Four nets from the spine to the south channel (the PHY
+  isolation copies' clock and inputs) were routed globally on M3 and M5
+  across the south tiles, and the detailed router left 30 shorts where two
+  of them cross the tiles' M6 supply pins. They need their own layers (M7)
+  or a path through the channels between tiles.
+- Top IR drop on VDD (2.286% against 2.1%) along the south channel, where
+  no VDD bump lies over the south row.
+- The sign-off failures of both levels, each a row in `signoff/pending`.
+- Sign-off's rtl check fails at both levels, because each flop holds the
+  inverse of its RTL register; the mapping that stores true values passes
+  the check but leaves the tile unroutable at its frozen outline
+  (`runs/third_pass.rst`).
 - The routed repair is left out at both levels: OpenROAD's repair on the
-  routed database stopped (RSZ-0074) or crashed (`flow/common/eco.tcl`).
-- The top grid of `74f94f9` was analysed on a copy of the second pass's
-  tree database, not yet in the flow's own stage.
-- The top's draw has four new survivors since the crossbar restructure:
-  the response kept out of a data grant at one output (4, 94), a bit of the
-  key comparison (12) and one pair's order bit when one head moves (14).
-  The draw still meets its bars, but each needs a better bench run.
+  routed database stopped (RSZ-0074) or crashed, and the own driver sizing
+  (`flow/common/eco_slew.tcl`) cleared the tile's slew misses but left its
+  setup at -71.8 ps and two shorts (`runs/fourth_pass.rst`).
+- The tile's IR drop on VDD (0.31% against 0.3%), clock slew on 13 pins and
+  99 pins over the slew limit stand from the third pass.
+- No `make signoff` ran from a clean checkout in the third and fourth
+  passes; their stages ran in the working tree.
+- Flat timing across the hierarchy ran on the routed top in `func` at every
+  corner and in `func_iso` at SS only, and misses setup and hold.
+- Mutant 4 of the top's draw changes no output, since a stalled output
+  never has input 7 as its lowest requester, but the mutant check cannot
+  prove it and counts it as a survivor (`tb/README.rst`).
 - The RTL and bench weaknesses of review findings R20 to R23 are open.
 - Both cell counts are well above the plan's budgets
   (`runs/window_depth.rst` gives the causes).
