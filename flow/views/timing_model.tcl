@@ -24,7 +24,37 @@ if {$::env(VIEW_ROUTED)} {
   set_cut_resistances
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } else {
+  # as the tile's own stages estimate them: its tree runs on M5, whose
+  # resistance is well under the platform's clock wire. The view from the
+  # tile's tree stage gives its registers a median latency at SS of 240.9 ps
+  # with this and 257.9 ps without, against 179.3 ps in the view from the
+  # routed tile, so such a view serves the top's placement only, and the
+  # top's tree is built against the routed tile's views.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
 write_timing_model -library_name vwr_tile_$corner -cell_name vwr_tile $::env(VIEW_DIR)/vwr_tile_$corner.lib
+
+# The top hangs each tile on its tree so that the tile's registers are
+# clocked with its own, which needs the latency from the clock pin to the
+# tile's registers. It is written beside the view, as the median and range of
+# the registers' clock arrivals at this corner, after the model.
+if {$::env(VIEW_CLOCK_TREE)} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend arrivals $value
+    }
+  }
+  if {[llength $arrivals] < 1000} {
+    error "only [llength $arrivals] register clock pins have an arrival"
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  set fh [open $::env(VIEW_DIR)/vwr_tile_$corner.latency w]
+  puts $fh [format "median %.1f min %.1f max %.1f registers %d" \
+    [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals 0] [lindex $arrivals end] $count]
+  close $fh
+}
