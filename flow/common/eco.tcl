@@ -16,7 +16,10 @@ set_wire_rc -clock -layer M5
 # nets over the slew limit (below).
 set keep_routed [expr {[info exists eco_repair] && !$eco_repair}]
 set slew_repair [expr {[info exists eco_slew_repair] && $eco_slew_repair}]
-if {$keep_routed && !$slew_repair} {
+# A level may also route again the signal nets that the detailed router's
+# last markers name (eco_reroute_markers), with everything else kept.
+set marker_reroute [expr {[info exists eco_reroute_markers] && $eco_reroute_markers}]
+if {$keep_routed && !$slew_repair && !$marker_reroute} {
   save_stage 5_3_eco.odb
 }
 
@@ -24,7 +27,7 @@ if {$keep_routed && !$slew_repair} {
 # The extractor drops the router's patches from the database that it reads,
 # so where drivers are sized here the wires are extracted in a session of
 # their own and this one keeps its patches.
-if {$slew_repair} {
+if {$slew_repair || $marker_reroute} {
   exec openroad -exit -no_init -threads $thread_count flow/common/eco_extract.tcl >@ stdout 2>@ stderr
   rename_clashing_nets
   foreach corner {ss tt ff} {
@@ -42,7 +45,7 @@ report_worst_slack -min -digits 1
 utl::redirectFileEnd
 
 # A level can leave the repair out, and the stage then only reports.
-if {$keep_routed && !$slew_repair} {
+if {$keep_routed && !$slew_repair && !$marker_reroute} {
   exit 0
 }
 
@@ -64,7 +67,9 @@ foreach inst [$block getInsts] {
 # of 10 pins); without them, the first cell swap crashed OpenROAD in the
 # global router's callback (addDirtyNet), also with the router left unset
 # until after the repair. So both levels leave it out (eco_repair 0).
-if {$slew_repair} {
+if {$keep_routed && !$slew_repair} {
+  # nothing is repaired: only the nets of the markers are routed again
+} elseif {$slew_repair} {
   source flow/common/eco_slew.tcl
 } else {
   estimate_parasitics -placement
@@ -126,6 +131,38 @@ foreach inst [$block getInsts] {
     }
     break
   }
+}
+# signal nets that the routing markers name
+if {$marker_reroute} {
+  set handle [open $build/reports/5_2_route_drc.rpt]
+  set marked 0
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      # the report escapes brackets as the database keeps them; a name
+      # without them is tried too
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        error "eco: the marker's net $name is not in the design"
+      }
+      if {[$net isSpecial] || [dict exists $touched $name]} {
+        continue
+      }
+      dict set touched $name $net
+      incr marked
+    }
+  }
+  close $handle
+  puts "eco: $marked signal nets named by the routing markers"
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -111,3 +111,9 @@ set eco_hold_margin 2
 # 55 fF, and two new shorts.
 set eco_slew_repair 0
 set slew_buffer BUFx12f_ASAP7_75t_L
+
+# The detailed router's last pass left 24 markers on this pass's tile, 5 of
+# them shorts, one between VDD and a signal net. The nets that the markers
+# name are routed again in the ECO stage, on fresh guides, with every other
+# wire kept.
+set eco_reroute_markers 1
