@@ -58,10 +58,16 @@ The top selects the clock of the tiles and the spine in ``u_clock_mux`` from
 ``clk`` or ``scan_clk`` under ``scan_mode``. A tile has the single clock port
 ``clk``. The clock mux sits at the west end of the spine, and a single trunk
 wire takes its output to the clock root, a BUFx16f in the middle of the spine
-between columns 1 and 2. The tree grows from there along the spine, with a
-branch up into each north tile and down into each south tile at the tile's
-``clk`` pin, which lies in the middle of the tile's inner edge. The tile's own
-tree grows from a BUFx12f at that pin.
+between columns 1 and 2. The tree grows from there along the spine to the
+spine's registers and clock gates. The tiles are not sinks of that build:
+each tile's ``clk`` pin, in the middle of the tile's inner edge, is driven by
+a BUFx4 of its own beside the pin, fed through a line of BUFx8 repeaters from
+the point of the built tree (or of the trunk) whose arrival lets the tile's
+registers, which lie the tile's own latency behind the pin (its view gives
+the median at SS), be clocked with the spine's median register. The
+tile's own tree grows from a BUFx12f at that pin. Built with the tiles as
+sinks, the tree put them and the input FIFOs' clock gates on one macro tree
+and the spine's register clocks spread from 414 to 840 ps.
 
 .. list-table::
    :header-rows: 1

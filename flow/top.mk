@@ -42,7 +42,7 @@ $(TOP_BUILD)/2_3_pdn.odb: flow/vwr_top/pdn.tcl
 $(TOP_BUILD)/3_3_place_gp.odb: flow/vwr_top/scan_chains.tcl
 $(TOP_BUILD)/3_4_resized.odb: flow/vwr_top/repair.tcl
 $(TOP_BUILD)/3_5_place_dp.odb: flow/vwr_top/detail.tcl
-$(TOP_BUILD)/4_1_cts.odb: flow/vwr_top/cts.tcl
+$(TOP_BUILD)/4_1_cts.odb: flow/vwr_top/cts.tcl flow/vwr_top/cts_after.tcl
 
 # crossbar paths and cell counts of the placed top
 .PHONY: top-report

@@ -29,6 +29,9 @@ read_constraints $flow_mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# a level's own steps on the built tree, before repair
+run_hook cts_after
+
 # setup first, then hold with a margin for the flat timing of the copies
 detailed_placement
 estimate_parasitics -placement

@@ -40,4 +40,27 @@ $root setPlacementStatus PLACED
 puts [format "clock root at %.1f %.1f um, %d sinks moved from %s" $x $spine_middle $moved [$mux_out getName]]
 detailed_placement
 $root setPlacementStatus FIRM
+
+# tiles off the tree
+# Left on the clock net, the eight tiles and the input FIFOs' clock gates
+# formed one macro tree of 64 sinks, balanced against the tiles' insertion
+# delay, and the gated registers then hung a whole subtree below a gate that
+# was already late: register clocks spread from 414 to 840 ps. The tiles'
+# clock pins are therefore taken off before the build and hung on the built
+# tree afterwards (flow/vwr_top/cts_after.tcl), each where the tree's arrival
+# leaves the tile's registers clocked with the spine's.
+set hung_tiles {}
+foreach iterm [$root_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "vwr_tile"} {
+    lappend hung_tiles [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+}
+foreach entry $hung_tiles {
+  lassign $entry name pin
+  [[$block findInst $name] findITerm $pin] disconnect
+}
+if {[llength $hung_tiles] != 8} {
+  error "expected the clock pins of 8 tiles on the clock net, found [llength $hung_tiles]"
+}
+puts "clock pins of [llength $hung_tiles] tiles taken off the clock net before the build"
 global_connect

@@ -18,6 +18,7 @@ set hooks {
   repair flow/vwr_top/repair.tcl
   detail flow/vwr_top/detail.tcl
   cts flow/vwr_top/cts.tcl
+  cts_after flow/vwr_top/cts_after.tcl
 }
 
 # floorplan
@@ -141,6 +142,25 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_min_layer M4
 
+# tiles hung on the built tree (flow/vwr_top/cts_after.tcl): a BUFx4 beside
+# each tile's clock pin, fed from a tree net whose driver lies within 700 um,
+# through a BUFx8 repeater every 80 um, chosen over at most four rounds until
+# the pin is within 15 ps of its aim. A net's delay to the pin is first taken
+# as 60 ps, which the first trial measured for nets beside the pin, and
+# 0.6 ps more for each micron away, as the repeated lines of the third trial
+# took (0.54 over 319 um, 0.63 over 407 um). In the first trial, with no
+# repeaters and nets within 60 um, the outer tiles found only leaf nets and
+# their pins came 144 to 183 ps late; in the second, unbuffered wires of
+# 300 um took 250 ps.
+set hang_buffer BUFx4_ASAP7_75t_L
+set hang_repeater BUFx8_ASAP7_75t_L
+set hang_repeater_pitch 80
+set hang_radius 700
+set hang_offset 60
+set hang_slope 0.6
+set hang_rounds 4
+set hang_tolerance 15
+
 # setup repair
 # Verbose, since repair_timing otherwise prints no line between its first
 # move and the end of its first phase. Each move on the grant paths re-times
@@ -155,8 +175,11 @@ set repair_limits {-repair_tns 0 -max_passes 150 -verbose}
 
 # After the tree, each move took 8 to 12 s and the worst endpoint stood at
 # -102.8 ps from the 139th move to the 180th, where the stage was stopped.
-# The moves there are bounded, and the last-gasp phase is left out.
-set cts_repair_limits {-repair_tns 0 -max_passes 150 -max_iterations 150 -skip_last_gasp -verbose}
+# The moves there are bounded, and the last-gasp phase is left out. With
+# -max_iterations 150 the repair stopped with a signal from its journal
+# (odb::dbDatabase::commitEco) when it reached the 150th move, so the bound
+# is on the passes alone.
+set cts_repair_limits {-repair_tns 0 -max_passes 100 -skip_last_gasp -verbose}
 
 # hold
 set hold_margin 5
@@ -171,9 +194,20 @@ set route_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # with the map in reports/congestion.rpt. The repair at this stage is left
 # out, since the tree stage has repaired hold and each setup move takes
 # seconds here.
-set route_congestion_iterations 20
+# In this pass's global route (fifth pass) the overflow left after the
+# extra iterations lay on the nets through the south tiles alone, which the
+# guide step below moves to M7, so the stage stops after 10, where the
+# fourth pass's spine had no overflow left.
+set route_congestion_iterations 10
 set route_allow_congestion 1
 set grt_repair 0
+
+# The global router leads a few nets from the spine to the south channel
+# straight down through the south tiles on M3 and M5, where the tiles block
+# every layer up to M6; with the tiles' abstracts blocked over their whole
+# outline it still did, with M7 above them nearly empty. Those guides are
+# moved to M7 before the detailed route (flow/common/global_route.tcl).
+set lift_guides_over_blocks M7
 
 # detailed route
 # Five passes, as at the tile, on more threads than the other stages, since
