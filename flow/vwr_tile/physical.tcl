@@ -112,8 +112,12 @@ set eco_hold_margin 2
 set eco_slew_repair 0
 set slew_buffer BUFx12f_ASAP7_75t_L
 
-# The detailed router's last pass left 24 markers on this pass's tile, 5 of
-# them shorts, one between VDD and a signal net. The nets that the markers
-# name are routed again in the ECO stage, on fresh guides, with every other
-# wire kept.
-set eco_reroute_markers 1
+# Routing the markers' nets again (eco_reroute_markers) is left out. On the
+# fifth pass's tile the router's last pass had left 24 markers, 5 of them
+# shorts (one between VDD and a signal net). The stage took the 20 signal
+# nets that the markers name; the router then stopped on a pin without an
+# access point (DRT-1231) and 196 nets around it were released as well, and
+# after five passes 128 markers were left, 63 of them shorts, around two
+# buffer nets in the pack region (net3332, net3432). The routed database is
+# kept as the router left it.
+set eco_reroute_markers 0
