@@ -147,7 +147,9 @@ Bench runs are named by their ``+test`` argument.
        pack region (``runs/third_pass.rst``). On the fourth pass's taller
        die the own maps of the top's global-route database give VDD 2.286%,
        VDD_SW 1.729% and VSS 1.500%, VDD worst along the south channel
-       (``runs/fourth_pass.rst``). The finding stays open.
+       (``runs/fourth_pass.rst``). The fifth pass's rebuilt tile passes
+       sign-off's ir check, and its own maps give 0.307% on VDD and 0.267%
+       on VSS at 21.6 mW (``runs/fifth_pass.rst``). The finding stays open.
    * - R13
      - The cell budget counted one cell for each Benes switch.
      - minor

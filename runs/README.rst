@@ -217,3 +217,36 @@ single runs are in this folder.
      - 66,160 without taps
      - 126,140
      - ``fourth_pass.rst``
+   * - fifth pass, tile of ``93c9f1c``
+     - tile
+     - placement, tree, global and detailed route, GDS
+     - -120.3 (flow's extraction); sign-off -106.0
+     - -4,033
+     - -15.0 (flow); sign-off -15.0 (FF)
+     - 0 (8 extra iterations)
+     - 24 markers after five passes (5 shorts); routing the markers' nets again left 128 and was dropped
+     - 46,902 with taps
+     - 8,481
+     - ``fifth_pass.rst``
+   * - fifth pass, top of ``93c9f1c`` and ``55f633d``
+     - top
+     - placement (tree-stage tile views), tree with the tiles hung (routed tile views)
+     - -152.8
+     - -196,928
+     - +1.9 (FF), 8,899 hold buffers
+     -
+     -
+     -
+     - 126,256
+     - ``fifth_pass.rst``
+   * - fifth pass, top of ``55f633d``
+     - top
+     - global route, guides across the south tiles moved to M7, detailed route
+     - -282.9 (global route estimate)
+     - -327,097
+     - -27.8 (FF, estimate)
+     - 906 on M3 after 10 extra iterations: 900 over the south tiles on 6 of the 7 nets whose guides then moved to M7, 6 in the south channel
+     - first pass 27,954 markers; the route had not finished when the work was handed in
+     -
+     -
+     - ``fifth_pass.rst``
