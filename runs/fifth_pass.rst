@@ -40,6 +40,12 @@ figures no longer describe this tile.
      - setup +1.8 ps
      - setup -120.3 ps (TNS -4,033 ps), hold -15.0 ps
 
+.. image:: tile_fifth_routed.png
+
+The routed tile, M5 and M6 with the cell outlines
+(``klayout -zz -r scripts/layout_picture.py -rd layout=build/vwr_tile/final.def
+-rd picture=runs/tile_fifth_routed.png``).
+
 The global-route stage's repair ended at -5.6 ps on its own estimate, and
 its report after the incremental route read -117.9 ps: the worst path runs
 from ``cfg_addr[10]`` through the configuration decoder, where an AND3x1
