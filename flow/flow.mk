@@ -61,7 +61,7 @@ $$($(3))/5_1_grt.odb: $$($(3))/4_1_cts.odb flow/common/global_route.tcl $$(FLOW_
 $$($(3))/5_2_route.odb: $$($(3))/5_1_grt.odb flow/common/route.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
 	$$(call flow_openroad,$(2),$$($(3)),route,5_2_route)
 
-$$($(3))/5_3_eco.odb: $$($(3))/5_2_route.odb flow/common/eco.tcl flow/common/eco_slew.tcl flow/common/eco_extract.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/5_3_eco.odb: $$($(3))/5_2_route.odb flow/common/eco.tcl flow/common/eco_fix.tcl flow/common/eco_slew.tcl flow/common/eco_extract.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
 	$$(call flow_openroad,$(2),$$($(3)),eco,5_3_eco)
 
 $$($(3))/final.odb: $$($(3))/5_3_eco.odb flow/common/finish.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)

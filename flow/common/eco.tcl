@@ -19,7 +19,15 @@ set slew_repair [expr {[info exists eco_slew_repair] && $eco_slew_repair}]
 # A level may also route again the signal nets that the detailed router's
 # last markers name (eco_reroute_markers), with everything else kept.
 set marker_reroute [expr {[info exists eco_reroute_markers] && $eco_reroute_markers}]
-if {$keep_routed && !$slew_repair && !$marker_reroute} {
+# A level may instead fix slew, setup and hold by editing cells on the routed
+# database (eco_fix, flow/common/eco_fix.tcl); only the nets of the cells that
+# change are then routed again, on guides from an incremental global route.
+set fix [expr {[info exists eco_fix] && $eco_fix}]
+if {$fix} {
+  set slew_repair 0
+  set marker_reroute 0
+}
+if {$keep_routed && !$slew_repair && !$marker_reroute && !$fix} {
   save_stage 5_3_eco.odb
 }
 
@@ -27,7 +35,7 @@ if {$keep_routed && !$slew_repair && !$marker_reroute} {
 # The extractor drops the router's patches from the database that it reads,
 # so where drivers are sized here the wires are extracted in a session of
 # their own and this one keeps its patches.
-if {$slew_repair || $marker_reroute} {
+if {$slew_repair || $marker_reroute || $fix} {
   exec openroad -exit -no_init -threads $thread_count flow/common/eco_extract.tcl >@ stdout 2>@ stderr
   rename_clashing_nets
   foreach corner {ss tt ff} {
@@ -45,7 +53,7 @@ report_worst_slack -min -digits 1
 utl::redirectFileEnd
 
 # A level can leave the repair out, and the stage then only reports.
-if {$keep_routed && !$slew_repair && !$marker_reroute} {
+if {$keep_routed && !$slew_repair && !$marker_reroute && !$fix} {
   exit 0
 }
 
@@ -67,7 +75,32 @@ foreach inst [$block getInsts] {
 # of 10 pins); without them, the first cell swap crashed OpenROAD in the
 # global router's callback (addDirtyNet), also with the router left unset
 # until after the repair. So both levels leave it out (eco_repair 0).
-if {$keep_routed && !$slew_repair} {
+proc set_route_layers {} {
+  global min_signal_layer max_routing_layer clock_min_layer route_adjustments block
+  set_routing_layers -signal $min_signal_layer-$max_routing_layer
+  set_routing_layers -clock $clock_min_layer-$max_routing_layer
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+if {$fix} {
+  set_route_layers
+  global_route -start_incremental
+  source flow/common/eco_fix.tcl
+  eco_setup_paths $eco_setup_rounds $eco_setup_path_count $eco_setup_stage_delay
+  eco_hold_buffers $eco_hold_rounds $eco_hold_margin $eco_hold_buffer
+  utl::redirectFileAppendBegin $report
+  puts "edits: $eco_hold_count hold buffers; on the extracted wires of the old nets"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  utl::redirectFileEnd
+} elseif {$keep_routed && !$slew_repair} {
   # nothing is repaired: only the nets of the markers are routed again
 } elseif {$slew_repair} {
   source flow/common/eco_slew.tcl
@@ -116,7 +149,7 @@ foreach inst [$block getInsts] {
 # their old wires kept, the detailed router found no access point on a
 # neighbouring flop's D pin (DRT-1231) and stopped.
 set reach [ord::microns_to_dbu 2.0]
-foreach inst [$block getInsts] {
+foreach inst [expr {$fix ? {} : [$block getInsts]}] {
   set box [$inst getBBox]
   foreach other $changed {
     if {[$box xMax] + $reach < [$other xMin] || [$box xMin] - $reach > [$other xMax] ||
@@ -164,6 +197,22 @@ if {$marker_reroute} {
   close $handle
   puts "eco: $marked signal nets named by the routing markers"
 }
+# under eco_fix, the nets of the changed cells themselves
+if {$fix} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -172,27 +221,31 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# guides for every net from a fresh global route; the detailed router keeps
-# the wires that are still there and routes the touched nets
-set_routing_layers -signal $min_signal_layer-$max_routing_layer
-set_routing_layers -clock $clock_min_layer-$max_routing_layer
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# guides: under eco_fix, new ones for the touched nets alone; otherwise for
+# every net from a fresh global route. The detailed router keeps the wires
+# that are still there and routes the touched nets.
+if {$fix} {
+  global_route -end_incremental
+} else {
+  set_route_layers
+  global_route -congestion_iterations 100
 }
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-global_route -congestion_iterations 100
 global_connect
 
 # A pin whose access points the kept wires of other nets cover stops the
 # router (DRT-1231), on the routed tile at a flop beside a resized buffer.
 # The nets of that cell and of the cells within 2 um of it then lose their
 # wires too, and the router starts again, at most five times.
+# A level may narrow that reach (eco_release_reach, microns): on the fifth
+# pass's tile, 2 um released 195 nets around one flop and left 961 markers.
+if {[info exists eco_release_reach]} {
+  set release_reach [ord::microns_to_dbu $eco_release_reach]
+} else {
+  set release_reach $reach
+}
 proc release_around {pin_name} {
-  global block reach
+  global block release_reach
+  set reach $release_reach
   set inst [$block findInst [lindex [split $pin_name /] 0]]
   if {$inst eq "NULL"} {
     error "eco: no instance for the pin $pin_name"

@@ -1,8 +1,10 @@
 # drivers of the nets over the slew limit
 # The resizer cannot run on the routed database (eco.tcl), so each net that
 # breaks Liberty's slew limit on the extracted wires gets a driver of the same
-# function with at least twice the drive, or a buffer where its driver is
-# already the strongest of its kind.
+# function with at least twice the drive, or, where its driver is already the
+# strongest of its kind, a buffer placed among the loads over the limit that
+# drives them alone (the wire's resistance, not the driver, then sets their
+# slew).
 proc drive_variants {master_name} {
   global dont_use
   if {![regexp {^(.*x)\d+(p\d+)?f?(_ASAP7_75t_.+)$} $master_name -> stem fraction tail]} {
@@ -37,16 +39,32 @@ proc drive_strength {master_name} {
   return [expr {$whole + ($fraction eq "" ? 0 : 0.5)}]
 }
 
+# centre of a list of instance pins, in microns
+proc pin_centroid {pins} {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set n [llength $pins]
+  return [list [format %.3f [ord::dbu_to_microns [expr {round($sx / $n)}]]] \
+    [format %.3f [ord::dbu_to_microns [expr {round($sy / $n)}]]]]
+}
+
 # Slews are read on the extracted wires of the old nets, so a driver that
-# is still over after its swap is sized again, up to three rounds.
+# is still over after its swap is sized again, up to four rounds.
 set block [ord::get_db_block]
 set buffered 0
 set sized 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set slew_report [utl::redirectStringEnd]
   set drivers [dict create]
+  set slow_loads [dict create]
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
       continue
@@ -61,6 +79,7 @@ for {set round 1} {$round <= 3} {incr round} {
       error "slew repair: net [get_full_name $net] has no single driving pin"
     }
     dict set drivers [get_full_name $driver] [get_full_name $net]
+    dict lappend slow_loads [get_full_name $driver] $pin
   }
   puts "slew repair, round $round: [dict size $drivers] driving pins"
   if {![dict size $drivers]} {
@@ -86,10 +105,20 @@ for {set round 1} {$round <= 3} {incr round} {
       incr sized
       puts "slew repair: [$inst getName] $master_name to [lindex $choice 0]"
     } else {
+      set loads {}
+      foreach pin [dict get $slow_loads $driver_name] {
+        if {[get_property $pin direction] eq "input"} {
+          lappend loads $pin
+        }
+      }
+      if {![llength $loads]} {
+        set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+      }
       incr buffered
-      insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] \
-        -buffer_name slew_buffer_$buffered -net_name slew_buffer_net_$buffered
-      puts "slew repair: $net_name buffered, its driver [$inst getName] is $master_name"
+      lassign [pin_centroid $loads] x y
+      insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] -load_pins $loads \
+        -location [list $x $y] -buffer_name slew_buffer_$buffered -net_name slew_buffer_net_$buffered
+      puts "slew repair: $net_name buffered at ($x, $y) for [llength $loads] loads, its driver [$inst getName] is $master_name"
     }
   }
 }

@@ -121,3 +121,17 @@ set slew_buffer BUFx12f_ASAP7_75t_L
 # buffer nets in the pack region (net3332, net3432). The routed database is
 # kept as the router left it.
 set eco_reroute_markers 0
+
+# Edits on the routed database (eco_fix, flow/common/eco_fix.tcl) are left
+# out too. On the fifth pass's tile they made 97 cell swaps and added 5 slew
+# and 44 hold buffers, which took the extracted slack from -120.3 to -14.1 ps
+# (setup, SS) and from -15.0 to +1.8 ps (hold, FF); but the router stopped
+# on a flop's D pin without an access point (DRT-1231), the 195 nets around
+# it were released, and after five passes 961 markers were left, 480 of them
+# shorts. The settings below are those of that run.
+set eco_fix 0
+set eco_setup_rounds 4
+set eco_setup_path_count 200
+set eco_setup_stage_delay 35
+set eco_hold_rounds 3
+set eco_hold_buffer BUFx2_ASAP7_75t_L

@@ -1,0 +1,118 @@
+# Edits of the ECO stage on the routed database, against the extracted wires
+# of every corner (flow/common/eco.tcl reads them first):
+#  1. drivers of the nets over Liberty's slew limit get a stronger cell of the
+#     same function (eco_slew.tcl);
+#  2. the cells of the worst setup paths whose stage is slow for its load get
+#     a stronger cell of the same function, a few rounds;
+#  3. each register input that misses hold gets a buffer ahead of it, up to
+#     three in a row.
+# Cells keep their place where they fit; the stage legalizes what changed and
+# routes again only the nets whose pins changed.
+
+source flow/common/eco_slew.tcl
+
+# 2. setup: stages slower than eco_setup_stage_delay on the worst paths
+proc eco_setup_paths {rounds path_count stage_delay} {
+  set sized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count $path_count \
+      -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+    if {![llength $paths]} {
+      puts "setup sizing, round $round: no path misses"
+      break
+    }
+    set chosen [dict create]
+    foreach path $paths {
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          set previous $point
+          continue
+        }
+        if {$previous eq ""} {
+          continue
+        }
+        set delay [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+        set previous $point
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_hierarchical] || $delay < $stage_delay} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isSequential] || [$inst isBlock]} {
+          continue
+        }
+        dict set chosen [$inst getName] $inst
+      }
+    }
+    set count 0
+    dict for {name inst} $chosen {
+      set master_name [[$inst getMaster] getName]
+      set drive [drive_strength $master_name]
+      set choice ""
+      foreach variant [drive_variants $master_name] {
+        lassign $variant variant_name variant_drive
+        if {$variant_drive > $drive} {
+          set choice $variant_name
+          break
+        }
+      }
+      if {$choice ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $choice]
+        incr count
+        puts "setup sizing: $name $master_name to $choice"
+      }
+    }
+    incr sized $count
+    puts "setup sizing, round $round: [llength $paths] paths, $count cells sized, worst [format %.1f [sta::worst_slack -max]] ps"
+    if {$count == 0} {
+      break
+    }
+  }
+  return $sized
+}
+
+# 3. hold: a buffer ahead of each register input that misses, placed on the
+# register; new nets have no extracted wire, which reads their delay short
+set eco_hold_count 0
+proc eco_hold_buffers {rounds margin buffer_name} {
+  global eco_hold_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  if {$master eq "NULL"} {
+    error "hold buffers: no master $buffer_name"
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    set count 0
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {$iterm eq "NULL" || [$inst isBlock]} {
+        error "hold buffers: endpoint [get_full_name $pin] is not a cell's input"
+      }
+      set net [$iterm getNet]
+      incr eco_hold_count
+      set buffer [odb::dbInst_create $block $master eco_hold_$eco_hold_count]
+      set new_net [odb::dbNet_create $block eco_hold_net_$eco_hold_count]
+      $iterm disconnect
+      $iterm connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+    puts "hold buffers, round $round: $count inputs buffered, worst [format %.1f [sta::worst_slack -min]] ps"
+    if {$count == 0} {
+      break
+    }
+  }
+  global_connect
+  return $eco_hold_count
+}
