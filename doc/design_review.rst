@@ -88,7 +88,10 @@ Bench runs are named by their ``+test`` argument.
        buffering that repair did not reach. Since the fourth pass the paths
        to ``scan_out`` are false in the functional modes, and the PHY copy
        of column 3 misses by 93.8 ps into ``phy7_tx_data`` at placement
-       (``runs/fourth_pass.rst``). Open.
+       (``runs/fourth_pass.rst``). On the sixth pass's routed top, timed in
+       ``func`` by sign-off, that copy misses by 122.7 ps at SS, 48.7 ps at
+       TT and 8.4 ps at FF into ``phy7_tx_data`` (257 of 1,040 outputs at
+       SS; ``runs/sixth_pass.rst``). Open.
 
    * - R9
      - A slot-table write reached tile 0 at word 4 of a cycle, so a frame ended
@@ -119,7 +122,11 @@ Bench runs are named by their ``+test`` argument.
        the fourth pass the grant paths miss by 51.3 ps into an input FIFO
        and 83.9 ps into an output register at placement, and the top misses
        by 147.9 ps after its tree, where the register clocks spread from 414
-       to 840 ps (``runs/fourth_pass.rst``). The finding stays open.
+       to 840 ps (``runs/fourth_pass.rst``). On the sixth pass's routed
+       top sign-off gives setup -263.5 ps at SS, on a path from a tile's
+       crossbar output through its column's clamp and input stage into
+       another column's order comparator, with the clocks within 42 ps
+       (``runs/sixth_pass.rst``). The finding stays open.
    * - R11
      - The tile outline was sized with plain flops and would have started at
        58.9% utilization.
@@ -149,7 +156,11 @@ Bench runs are named by their ``+test`` argument.
        VDD_SW 1.729% and VSS 1.500%, VDD worst along the south channel
        (``runs/fourth_pass.rst``). The fifth pass's rebuilt tile passes
        sign-off's ir check, and its own maps give 0.307% on VDD and 0.267%
-       on VSS at 21.6 mW (``runs/fifth_pass.rst``). The finding stays open.
+       on VSS at 21.6 mW (``runs/fifth_pass.rst``). On the sixth pass's
+       routed top sign-off's ir check, fed at the bump pins, gives VDD
+       1.64%, VDD_SW 0.79% and VSS 0.81% and passes; the own maps were not
+       run on it (``runs/sixth_pass.rst``). The finding stays open for the
+       own maps' VDD miss along the south channel and the tile's 0.307%.
    * - R13
      - The cell budget counted one cell for each Benes switch.
      - minor

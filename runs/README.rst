@@ -250,3 +250,25 @@ single runs are in this folder.
      -
      -
      - ``fifth_pass.rst``
+   * - sixth pass, top of ``55f633d`` routed with ``89e951e``
+     - top
+     - detailed route from the fifth pass's global route, fill, extraction, GDS
+     - -263.5 (flow's extraction and sign-off, func SS)
+     - -241,502
+     - -44.0 (flow and sign-off, FF)
+     - as the fifth pass (global route not repeated)
+     - 32 markers after five passes (4 shorts, all in the spine); 4 shorts in sign-off's lvs
+     - 67,468 without taps
+     - 126,256
+     - ``sixth_pass.rst``
+   * - sixth pass, ECO stage with cell edits (``eco_fix``)
+     - tile
+     - routed tile of the fifth pass, edited and routed again
+     - -14.1 (flow's extraction)
+     - -138
+     - +1.8 (FF)
+     -
+     - 961 markers after five passes (480 shorts); set aside
+     -
+     -
+     - ``sixth_pass.rst``

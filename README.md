@@ -24,11 +24,13 @@ column:
   `shift` at SS, TT and FF, and the own tile checks (`runs/fifth_pass.rst`).
   The same commit's tile placed differently from the third pass's, which
   had met timing (`runs/third_pass.rst`).
-- **Fifth pass, top**: the top placed with the files of `93c9f1c` against
-  the views of the tile's tree stage, then its tree, global route and
-  detailed route with those of `55f633d` against the routed tile's views
-  (`runs/fifth_pass.rst`). It has no sign-off run; the top's sign-off
-  figures below are the fourth pass's.
+- **Sixth pass, top**: the fifth pass's top (placed with the files of
+  `93c9f1c` against the views of the tile's tree stage, its tree and global
+  route with those of `55f633d` against the routed tile's views,
+  `runs/fifth_pass.rst`), routed from that global route, finished and
+  streamed with the files of `89e951e` and linked with the fifth pass's
+  tile, then `signoff run signoff/vwr_top.toml` on it in parts, each with
+  its own `--out` (`runs/sixth_pass.rst`).
 - **Fourth pass, top**: the top's stages from synthesis to GDS in the
   working tree, through placement with the files of commit `640e927` and
   from the clock tree on with those of `beacadb`, linked against the views
@@ -65,15 +67,15 @@ it.
 | top setup at placement | within 47 ps of 941 ps | -93.8 ps (TNS -40.8 ns) at a PHY output of tile 7; crossbar data -76.0, grant paths -51.3 and -83.9, tile into the order comparators -71.8 ps (listed open) | fourth pass, top |
 | top after the clock tree | setup and hold met | fourth pass: setup -147.9 ps (TNS -207.3 ns), hold -9.9 ps after 7,798 hold buffers, register clocks from 414 to 840 ps at SS; fifth pass, tiles hung on the tree: every tile pin within 22 ps of its aim, spine registers 698 to 744 ps (10th to 90th percentile), setup -152.8 ps (TNS -196.9 ns), hold +1.9 ps after 8,899 hold buffers | fourth and fifth passes, top |
 | top global route | no overflow | fourth pass: 604 after 20 extra iterations, all vertical, on four nets that cross a south tile; fifth pass: 906 after 10, 900 of it over the south tiles on six such nets, whose guides the stage then moved to M7 (no guide left inside a tile on M1 to M6) | fourth and fifth passes, top |
-| top detailed route | no marker | 65 markers after five passes (27,987 after the first), 2 h 04 min on 10 threads; 36 shorts, 30 of them where two of those nets cross the south tiles' M6 supply pins | fourth pass, top |
-| top timing, routed and extracted | setup and hold met | setup -244.0 ps (TNS -319.6 ns), hold -43.4 ps in the flow's own extracted timing | fourth pass, top |
-| top cells of its own | about 17,000 | 56,510 placed, 66,160 routed without taps (7,420 flops, 7,798 hold buffers) | fourth pass, top |
+| top detailed route | no marker | 32 markers after five passes (27,954 after the first), 2 h 18 min on 10 threads; 4 shorts, all between signal nets in the spine, none over the south tiles (the fourth pass had 65 markers, 30 of its 36 shorts on two nets across the south tiles' supply pins) | sixth pass, top |
+| top timing, routed and extracted | setup and hold met | setup -263.5 ps (TNS -241.5 ns) at SS and hold -44.0 ps at FF in the flow's own extracted timing and in sign-off's func sessions | sixth pass, top |
+| top cells of its own | about 17,000 | 56,723 placed, 67,468 routed without taps (7,428 flops, 8,899 hold buffers) | fifth and sixth passes, top |
 | top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
-| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the routed tile (fifth pass); 32 of 32 on the routed top with the routed tile's netlist (fourth pass) | `make scan-sim-tile scan-sim-top` |
+| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the routed tile (fifth pass); 32 of 32 on the routed top with the routed tile's netlist (sixth pass) | `make scan-sim-tile scan-sim-top` |
 | reset, four-state | no control output unknown after reset | none unknown, 8 ports, on the RTL of `d1a1901` and in the CI run | `make xsim-reset` |
-| isolation | no unknown past a clamp with the south row unknown | 1,251 clamp outputs defined, north ports pass 16 frames each, on the routed top's netlist (fourth pass, after the check was taught to count repair buffers inside a clamp) | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
-| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed (fifth pass): sign-off's ir passes; the own maps give VDD 0.307% (miss) and VSS 0.267% at 21.6 mW, with feed points from the fifth pass's top grid; top, by the own maps on the fourth pass's global-route database: VDD 2.286% (miss, along the south channel), VDD_SW 1.729%, VSS 1.500% | `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `make ir-tile ir-top` |
+| isolation | no unknown past a clamp with the south row unknown | fails on the sixth pass's routed top: 4 of tile 7's crossbar outputs (`south_out_data[405]` to `[408]`) drive hold buffers that the flow's hold repair put ahead of the link clamp, so an always-on buffer reads the switched tile; the clamps' outputs are defined. The fourth pass's routed top passed (1,251 clamp outputs defined, north ports pass 16 frames each) | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
+| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed (fifth pass): sign-off's ir passes; the own maps give VDD 0.307% (miss) and VSS 0.267% at 21.6 mW, with feed points from the fifth pass's top grid; top, routed (sixth pass): sign-off's ir passes with VDD 1.64%, VDD_SW 0.79%, VSS 0.81%; the own maps, last run on the fourth pass's global-route database, gave VDD 2.286% (miss, along the south channel), VDD_SW 1.729%, VSS 1.500% | `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `make ir-tile ir-top` |
 
 ## Sign-off
 
@@ -82,44 +84,51 @@ tile, every check in `func` and `shift` at SS, TT and FF
 (`build/signoff/vwr_tile`, `runs/fifth_pass.rst`). Its verdict was SIGNOFF
 FAIL: slack and drc failed with no pending row, and ir passed under the
 third pass's row; `signoff/pending` now holds this run's figures.
-`signoff run signoff/vwr_top.toml` ran on the fourth pass's routed top in
-three parts, each with its own `--out`: the decks (`drc`, `lvs`), the
-timing-free checks, and the rest. The fifth pass's top has no sign-off run.
+`signoff run signoff/vwr_top.toml` ran on the sixth pass's routed top in
+six parts, each with its own `--out` (`build/signoff/top_*`,
+`runs/sixth_pass.rst`): the functional checks, the logic and layout checks,
+the timing checks, `lvs`, `drc`, and the project's checks with the bench.
 
-| check | tile (fifth pass) | top (fourth pass) |
+| check | tile (fifth pass) | top (sixth pass) |
 |---|---|---|
 | lock, design, bench, coverage | pass | pass |
 | mutants | pass: 28 of 30, 19 of 20 in control (survivors 12, 26, 91) | pass: 29 of 30, 17 of 20 (survivors 4, 97, 106, 108) |
 | size, structure, crossings, placement, grid | pass | pass |
-| gatesim | pass (22 of 22) | pass (24 of 24) |
-| equiv | pass | fail: 32 tile `scan_in` pins, stitched by the flow, differ from the synthesized netlist; `[[inserted]]` takes only ports of the top (a `tool:` row) |
+| gatesim | pass (22 of 22) | still running when this table was written |
+| equiv | pass | open: 32 tile `scan_in` pins, stitched by the flow, differ from the synthesized netlist; `[[inserted]]` takes only ports of the top (a `tool:` row, tried again with signoff 1.6d) |
 | rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
-| lvs | open: 4 shorts, two of them VDD to a signal net on M3 | open: 4 shorts, two of them nets across the south tiles' supply pins |
-| routing | open: the router's 24 markers, 5 of them shorts | open: the router's 65 markers after five passes, 36 of them shorts |
-| drc | fail (now a pending row): 2 M4.S.1 markers at the router's VSS spacing marker, in the 36 windows that the deck ran on | not finished: the deck was still running on the 386 MB GDS when the session ended |
-| slack | fail (now a pending row): setup -106.0 ps at SS in func (the configuration decoder), output setup -8.4 ps, hold -15.0 ps at FF on scan shift paths | open, and not judged in full: sign-off's sessions that finished (func SS, and FF in every mode) give setup -244.0 ps at SS and hold -50.6 ps at SS, -43.4 ps at FF |
-| electrical | open: 135 pins over the slew limit at SS, worst 432 ps after the configuration decoder | open, not judged in full: about 850 pins over the slew limit at SS and 480 at FF in those sessions |
-| clocks | open: clock slew 119.5 ps at TT, 20 register clock pins over 60 ps | not finished |
-| power | pass: 8.69 mW at TT | not finished |
-| ir | pass (the third pass's pending row is removed) | not finished; the own maps give VDD 2.286% against 2.1% (row in `signoff/pending`) |
-| corners, parasitics, sdc, constrained, exceptions | pass | not finished (sdc, constrained and exceptions pass in the early run on the synthesized top) |
-| macros, levels, goals, faults | not applicable | not finished |
+| lvs | open: 4 shorts, two of them VDD to a signal net on M3 | open: 4 shorts, the router's four between signal nets in the spine; none to a supply, none over the south tiles |
+| routing | open: the router's 24 markers, 5 of them shorts | still running when this table was written (the router left 32 markers, 4 of them shorts) |
+| drc | fail (now a pending row): 2 M4.S.1 markers at the router's VSS spacing marker, in the 36 windows that the deck ran on | fail (now a pending row): 34 M9.W.5 markers (M9 at most 2 um wide) at the 16 um bump landings, in the 435 windows that the deck ran on |
+| slack | fail (now a pending row): setup -106.0 ps at SS in func (the configuration decoder), output setup -8.4 ps, hold -15.0 ps at FF on scan shift paths | open: setup -263.5 ps at SS in func (1,924 endpoints), -241.7 ps in func_iso, output setup -122.7 ps; hold -44.0 ps at FF, -36.9 ps at SS |
+| electrical | open: 135 pins over the slew limit at SS, worst 432 ps after the configuration decoder | open: 672 pins over the slew limit at SS, 356 at TT, 323 at FF; worst 2.627 ns at two scan enable tree buffers |
+| clocks | open: clock slew 119.5 ps at TT, 20 register clock pins over 60 ps | still running when this table was written |
+| power | pass: 8.69 mW at TT | pass |
+| ir | pass (the third pass's pending row is removed) | pass: VDD 1.64%, VDD_SW 0.79%, VSS 0.81% (the fourth pass's pending row is removed) |
+| corners, parasitics | pass | pass |
+| sdc, constrained, exceptions | pass | still running when this table was written (they pass in the early run on the synthesized top) |
+| macros | not applicable | fail (now a pending row): the top was laid out with the tree-stage tile abstract, whose implant-layer obstructions differ from the routed tile's |
+| levels | not applicable | fail (now a pending row): the tile's own sign-off fails |
+| goals | not applicable | pass |
+| faults | not applicable | not applicable (none listed) |
 | record | open: no `runs/signoff.csv` row yet | open: the same |
 | frozen, antenna, rebuilt | not applicable (nothing frozen, no antenna rules, nothing listed) | not applicable |
 
 Every open check is a row in `signoff/pending` with its figure and cause.
-The top's sign-off had not finished when the fourth pass's session ended:
-after about 90 minutes it stood in its timing sessions (4 of 9 done) and
-the DRC deck, so its verdict is not known; the rows of the checks that did
-not finish give the figures that their sessions or the own checks had
-written. The own maps of the fifth pass's routed tile (`make ir-tile`,
-21.6 mW over the workload's busy cycles, feed points from the fifth pass's
-top grid) give 0.307% on VDD, a miss, and 0.267% on VSS against 0.3%.
-Flat timing of the fourth pass's routed top (`scripts/flat/flat_timing.tcl`, one session
-a corner as `make flat-timing` runs it, each tile copy with its own wires) gives in `func` setup -244.0 ps and hold -35.0 ps at SS, setup
--5.1 ps and hold -42.8 ps at TT, setup +41.0 ps and hold -46.3 ps at FF,
-and in `func_iso` at SS the same as in `func`; `func_iso` at TT and FF did
-not finish.
+The own maps of the fifth pass's routed tile (`make ir-tile`, 21.6 mW over
+the workload's busy cycles, feed points from the fifth pass's top grid)
+give 0.307% on VDD, a miss, and 0.267% on VSS against 0.3%; the own maps of
+the top were not run on the sixth pass's top. Flat timing of the sixth
+pass's routed top (`scripts/flat/flat_timing.tcl` with the arguments that
+`make flat-timing` gives it, one session a corner, each tile copy with its
+own wires) gives in `func` setup -340.1 ps and hold -94.6 ps at SS, setup
+-55.5 ps and hold -82.3 ps at TT, setup +37.9 ps and hold -73.3 ps at FF;
+in `func_iso` at SS the session was still running when this was written. Flat timing is 77 ps worse in setup at SS and 29 to 58 ps worse
+in hold than sign-off's timing through the tile's views. In the tile's own
+routed timing at SS the registers of its worst path are clocked 246 and
+305 ps after its clock pin, and in flat timing tile 7's crossbar output
+register 265 ps after its pin, while the latency written beside the routed
+tile's SS view gives 156 to 198 ps (see Open items).
 
 ## make signoff
 
@@ -196,46 +205,69 @@ the third pass were:
   tile on M1 to M6.
 - The tile's sign-off ir check passes on the fifth pass's tile.
 
+## Changed in the sixth pass
+
+- The fifth pass's top reached a routed database, fill, extraction, GDS
+  and a sign-off run of every check (`runs/sixth_pass.rst`). Its router
+  left 32 markers, and none of its 4 shorts lies over the south tiles,
+  where the fourth pass had 30; the guide step of `759008d` and the
+  abstract of `612b977` cleared them.
+- Sign-off's ir check passes on the routed top (VDD 1.64%, VDD_SW 0.79%,
+  VSS 0.81%), and its pending row is removed.
+- The scan shift simulation passes on all 32 chains of the sixth pass's
+  top.
+- The ECO stage can edit cells on the routed database (`eco_fix`,
+  `acba93b`). On the fifth pass's tile it took extracted setup from -120.3
+  to -14.1 ps and hold from -15.0 to +1.8 ps, but its reroute left 961
+  markers, so the tile keeps the router's database and the setting is off.
+
 ## Open items
 
-- Top timing. The top misses by 93.8 ps at placement and by 244.0 ps
-  routed (fourth pass). The taller spine lengthened the crossbar wires,
-  setup repair works only on the worst endpoint, and the order comparators
-  are ten-stage ripple chains (310 ps). Since `55f633d` the tiles are hung
-  on the built tree, so that every tile pin lies within 22 ps of its aim and
-  the spine's registers within 698 to 744 ps (10th to 90th percentile);
-  this did not shorten the worst paths (-152.8 ps after the tree's repair,
-  -282.9 ps on the global route's estimate) nor the hold repair (8,899
-  buffers), so the spread that drives hold lies elsewhere
-  (`runs/fifth_pass.rst`).
-- Top routing. In the fourth pass four nets from the spine to the south
-  channel were routed across the south tiles on M3 and M5 and shorted to
-  the tiles' M6 supply pins. Since `612b977` the tile abstract blocks its
-  whole outline on M1 to M6, and since `759008d` the global-route stage
-  moves guides that cross a tile to M7; the fifth pass's top has no guide
-  inside a tile on M1 to M6. Whether its detailed route is free of those
-  shorts is not yet known (see the fifth pass's record).
-- Top IR drop on VDD (2.286% against 2.1%) along the south channel, where
-  no VDD bump lies over the south row.
+- Top timing. Sign-off gives setup -263.5 ps at SS and hold -44.0 ps at FF
+  on the sixth pass's top, flat timing -340.1 ps and -73.3 ps. The worst
+  path runs from a tile's crossbar output through the link clamp and input
+  stage of its column, across the spine and through the eight-stage MAJ
+  chain of another column's order comparator: with the clocks balanced
+  within 42 ps it does not fit in one cycle at SS. The tiles are hung on
+  the tree by the latency that the routed tile's SS view gives (156 to
+  198 ps, median 179.3 ps), but on the paths read the tile's own routed
+  timing and flat timing clock its registers 246, 265 and 305 ps after the
+  pin, so the view's
+  latency, and the clock-to-output of its outputs, read about 70 to 85 ps
+  short; why the view's session gives less than the tile's own is not yet
+  found (`runs/sixth_pass.rst`).
+- Isolation: on the sixth pass's top the hold repair put buffers on four
+  of tile 7's crossbar outputs ahead of the link clamp, so `make xsim-iso`
+  fails on the final netlist. The nets from the south tiles' outputs to
+  their clamps need to be kept from repair (not yet done).
+- Top slew: 672 pins over the limit at SS, worst 2.627 ns at the inputs
+  of two scan enable tree buffers.
+- Top routing: 32 markers, 4 of them shorts between signal nets in the
+  spine; the top's ECO stage only reports.
+- Top IR by the own maps: VDD 2.286% against 2.1% along the south channel
+  (fourth pass); the own maps were not run on the sixth pass's top.
 - The sign-off failures of both levels, each a row in `signoff/pending`.
 - Sign-off's rtl check fails at both levels, because each flop holds the
   inverse of its RTL register; the mapping that stores true values passes
   the check but leaves the tile unroutable at its frozen outline
   (`runs/third_pass.rst`).
-- The routed repair is left out at both levels: OpenROAD's repair on the
-  routed database stopped (RSZ-0074) or crashed, and the own driver sizing
-  (`flow/common/eco_slew.tcl`) cleared the third pass's tile's slew misses
-  but left its setup at -71.8 ps and two shorts (`runs/fourth_pass.rst`).
-  Routing the markers' nets again (`738520c`) left the fifth pass's tile
-  with 128 markers from 24, and was dropped (`d4c0678`).
+- The routed repair is left out at both levels. OpenROAD's repair on the
+  routed database stopped (RSZ-0074) or crashed; the own driver sizing
+  (`flow/common/eco_slew.tcl`) left the third pass's tile at -71.8 ps with
+  two shorts; routing the markers' nets again left the fifth pass's tile
+  with 128 markers from 24; and the cell edits of `eco_fix` left it with
+  961 markers after the router stopped on a pin without an access point
+  (DRT-1231) and 195 nets around it were released. A narrower release was
+  started and stopped for memory before its route ended.
 - The fifth pass's tile misses setup by 106.0 ps at SS through its
   configuration decoder and hold by 15.0 ps at FF on scan shift paths, has
   4 shorts (two of them VDD to a signal net), 135 pins over the slew limit
   at SS and clock slew of 119.5 ps at TT on 20 pins. The same commit's
   tile of the third pass met timing and had one short: its placement was
   not repeated exactly.
-- The fifth pass's top was not carried past its detailed route in the
-  session, and has no extraction, GDS or sign-off run.
+- The top's global route ends with 906 overflow on M3 over the south
+  tiles, on the seven nets whose guides the stage then moves to M7; the
+  overflow is counted before the move.
 
 ## Layout of the repository
 
