@@ -223,6 +223,11 @@ repair; this is not yet done.
    * - FF
      - +37.9 ps
      - -73.3 ps
+   * - SS, func_iso
+     - -285.3 ps
+     - -94.6 ps
+
+``func_iso`` at TT and FF was not run.
 
 Flat timing reads 77 ps more setup miss at SS than sign-off's timing
 through the tile's views, on the same worst path, and 29 to 58 ps more

@@ -123,7 +123,7 @@ pass's routed top (`scripts/flat/flat_timing.tcl` with the arguments that
 `make flat-timing` gives it, one session a corner, each tile copy with its
 own wires) gives in `func` setup -340.1 ps and hold -94.6 ps at SS, setup
 -55.5 ps and hold -82.3 ps at TT, setup +37.9 ps and hold -73.3 ps at FF;
-in `func_iso` at SS the session was still running when this was written. Flat timing is 77 ps worse in setup at SS and 29 to 58 ps worse
+in `func_iso` at SS setup -285.3 ps and hold -94.6 ps; `func_iso` at TT and FF was not run. Flat timing is 77 ps worse in setup at SS and 29 to 58 ps worse
 in hold than sign-off's timing through the tile's views. In the tile's own
 routed timing at SS the registers of its worst path are clocked 246 and
 305 ps after its clock pin, and in flat timing tile 7's crossbar output
