@@ -158,9 +158,11 @@ Bench runs are named by their ``+test`` argument.
        sign-off's ir check, and its own maps give 0.307% on VDD and 0.267%
        on VSS at 21.6 mW (``runs/fifth_pass.rst``). On the sixth pass's
        routed top sign-off's ir check, fed at the bump pins, gives VDD
-       1.64%, VDD_SW 0.79% and VSS 0.81% and passes; the own maps were not
-       run on it (``runs/sixth_pass.rst``). The finding stays open for the
-       own maps' VDD miss along the south channel and the tile's 0.307%.
+       1.64%, VDD_SW 0.79% and VSS 0.81% and passes, with each tile at
+       its average power; the own maps, each tile at its busy window's
+       21.59 mW, give VDD 2.686%, VDD_SW 1.714% and VSS 1.486%
+       (``runs/sixth_pass.rst``). The finding stays open for the VDD miss
+       along the south channel and the tile's 0.307%.
    * - R13
      - The cell budget counted one cell for each Benes switch.
      - minor

@@ -173,6 +173,9 @@ The tile in the top is the fifth pass's, with its routed views.
                  tile's abstract (now a pending row)
    fail  levels  the tile's own sign-off fails (now a pending row)
    open  record  as before
+   not finished  clocks, sdc, constrained, exceptions (timing run), gatesim
+                 and routing (logic and layout run): still running when the
+                 work was handed in, 2 h 15 min after they started
 
 Sign-off's ir check, fed at the top's bump pins on M9, gives VDD 1.64%,
 VDD_SW 0.79% and VSS 0.81% against 2.1%, and passes; the pending row that
@@ -196,9 +199,9 @@ Own checks on the routed top
    * - flat timing, ``scripts/flat/flat_timing.tcl`` with the arguments
        of ``make flat-timing``, one session each
      - see below
-   * - ``make ir-top`` (own maps)
-     - not run on this top: the machine's memory was taken by the sign-off
-       runs
+   * - ``make ir-top`` (own maps, each tile at its busy window's 21.59 mW)
+     - fail: VDD 2.686% (130 mW over 21 bumps), VDD_SW 1.714% (86.4 mW,
+       12 bumps), VSS 1.486% (216 mW, 35 bumps) against 2.1%
 
 The four unclamped nets are ``south_out_data[405]`` to ``[408]``, tile 7's
 crossbar outputs into the link clamp of column 3. The hold repair put a

@@ -75,7 +75,7 @@ it.
 | scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the routed tile (fifth pass); 32 of 32 on the routed top with the routed tile's netlist (sixth pass) | `make scan-sim-tile scan-sim-top` |
 | reset, four-state | no control output unknown after reset | none unknown, 8 ports, on the RTL of `d1a1901` and in the CI run | `make xsim-reset` |
 | isolation | no unknown past a clamp with the south row unknown | fails on the sixth pass's routed top: 4 of tile 7's crossbar outputs (`south_out_data[405]` to `[408]`) drive hold buffers that the flow's hold repair put ahead of the link clamp, so an always-on buffer reads the switched tile; the clamps' outputs are defined. The fourth pass's routed top passed (1,251 clamp outputs defined, north ports pass 16 frames each) | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
-| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed (fifth pass): sign-off's ir passes; the own maps give VDD 0.307% (miss) and VSS 0.267% at 21.6 mW, with feed points from the fifth pass's top grid; top, routed (sixth pass): sign-off's ir passes with VDD 1.64%, VDD_SW 0.79%, VSS 0.81%; the own maps, last run on the fourth pass's global-route database, gave VDD 2.286% (miss, along the south channel), VDD_SW 1.729%, VSS 1.500% | `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `make ir-tile ir-top` |
+| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed (fifth pass): sign-off's ir passes; the own maps give VDD 0.307% (miss) and VSS 0.267% at 21.6 mW, with feed points from the fifth pass's top grid; top, routed (sixth pass): sign-off's ir passes with VDD 1.64%, VDD_SW 0.79%, VSS 0.81% (each tile at its sign-off power, 8.69 mW); the own maps, with each tile at its busy window's 21.59 mW (216 mW in all), give VDD 2.686% (miss, along the south channel), VDD_SW 1.714%, VSS 1.486% | `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `make ir-tile ir-top` |
 
 ## Sign-off
 
@@ -94,19 +94,19 @@ the timing checks, `lvs`, `drc`, and the project's checks with the bench.
 | lock, design, bench, coverage | pass | pass |
 | mutants | pass: 28 of 30, 19 of 20 in control (survivors 12, 26, 91) | pass: 29 of 30, 17 of 20 (survivors 4, 97, 106, 108) |
 | size, structure, crossings, placement, grid | pass | pass |
-| gatesim | pass (22 of 22) | still running when this table was written |
+| gatesim | pass (22 of 22) | not finished: still running when the work was handed in |
 | equiv | pass | open: 32 tile `scan_in` pins, stitched by the flow, differ from the synthesized netlist; `[[inserted]]` takes only ports of the top (a `tool:` row, tried again with signoff 1.6d) |
 | rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
 | lvs | open: 4 shorts, two of them VDD to a signal net on M3 | open: 4 shorts, the router's four between signal nets in the spine; none to a supply, none over the south tiles |
-| routing | open: the router's 24 markers, 5 of them shorts | still running when this table was written (the router left 32 markers, 4 of them shorts) |
+| routing | open: the router's 24 markers, 5 of them shorts | not finished: still running when the work was handed in (the router left 32 markers, 4 of them shorts) |
 | drc | fail (now a pending row): 2 M4.S.1 markers at the router's VSS spacing marker, in the 36 windows that the deck ran on | fail (now a pending row): 34 M9.W.5 markers (M9 at most 2 um wide) at the 16 um bump landings, in the 435 windows that the deck ran on |
 | slack | fail (now a pending row): setup -106.0 ps at SS in func (the configuration decoder), output setup -8.4 ps, hold -15.0 ps at FF on scan shift paths | open: setup -263.5 ps at SS in func (1,924 endpoints), -241.7 ps in func_iso, output setup -122.7 ps; hold -44.0 ps at FF, -36.9 ps at SS |
 | electrical | open: 135 pins over the slew limit at SS, worst 432 ps after the configuration decoder | open: 672 pins over the slew limit at SS, 356 at TT, 323 at FF; worst 2.627 ns at two scan enable tree buffers |
-| clocks | open: clock slew 119.5 ps at TT, 20 register clock pins over 60 ps | still running when this table was written |
+| clocks | open: clock slew 119.5 ps at TT, 20 register clock pins over 60 ps | not finished: still running when the work was handed in |
 | power | pass: 8.69 mW at TT | pass |
 | ir | pass (the third pass's pending row is removed) | pass: VDD 1.64%, VDD_SW 0.79%, VSS 0.81% (the fourth pass's pending row is removed) |
 | corners, parasitics | pass | pass |
-| sdc, constrained, exceptions | pass | still running when this table was written (they pass in the early run on the synthesized top) |
+| sdc, constrained, exceptions | pass | not finished: still running when the work was handed in, after 2 h 15 min (they pass in the early run on the synthesized top) |
 | macros | not applicable | fail (now a pending row): the top was laid out with the tree-stage tile abstract, whose implant-layer obstructions differ from the routed tile's |
 | levels | not applicable | fail (now a pending row): the tile's own sign-off fails |
 | goals | not applicable | pass |
@@ -117,8 +117,9 @@ the timing checks, `lvs`, `drc`, and the project's checks with the bench.
 Every open check is a row in `signoff/pending` with its figure and cause.
 The own maps of the fifth pass's routed tile (`make ir-tile`, 21.6 mW over
 the workload's busy cycles, feed points from the fifth pass's top grid)
-give 0.307% on VDD, a miss, and 0.267% on VSS against 0.3%; the own maps of
-the top were not run on the sixth pass's top. Flat timing of the sixth
+give 0.307% on VDD, a miss, and 0.267% on VSS against 0.3%; those of the
+sixth pass's top (`make ir-top`) give VDD 2.686%, a miss, VDD_SW 1.714%
+and VSS 1.486% against 2.1%. Flat timing of the sixth
 pass's routed top (`scripts/flat/flat_timing.tcl` with the arguments that
 `make flat-timing` gives it, one session a corner, each tile copy with its
 own wires) gives in `func` setup -340.1 ps and hold -94.6 ps at SS, setup
@@ -244,8 +245,10 @@ the third pass were:
   of two scan enable tree buffers.
 - Top routing: 32 markers, 4 of them shorts between signal nets in the
   spine; the top's ECO stage only reports.
-- Top IR by the own maps: VDD 2.286% against 2.1% along the south channel
-  (fourth pass); the own maps were not run on the sixth pass's top.
+- Top IR by the own maps: VDD 2.686% against 2.1% along the south channel
+  on the sixth pass's top, at the workload's busy window (216 mW), where no
+  VDD bump lies over the south row; sign-off's ir, at the tiles' average
+  power, passes.
 - The sign-off failures of both levels, each a row in `signoff/pending`.
 - Sign-off's rtl check fails at both levels, because each flop holds the
   inverse of its RTL register; the mapping that stores true values passes
