@@ -38,11 +38,10 @@ column:
   (`runs/fourth_pass.rst`).
 - **Release run**: `make signoff` in a clean clone of commit `9e1e304`
   (`runs/tile_second_pass.rst`), the last run of that kind.
-- **Function**: `.ci/run` on a clean clone of commit `55f633d` (13 of 13
-  steps passed), which runs the top's bench, coverage and mutants through
-  `signoff`, the tile's flow to global placement and the early sign-off of
-  both levels. The later commits change the tile's ECO setting, which CI
-  does not run, and documents.
+- **Function**: `.ci/run` on a clean clone of commit `9bd0e24` (13 of 13
+  steps passed, 35 minutes), which runs the top's bench, coverage and
+  mutants through `signoff`, the tile's flow to global placement and the
+  early sign-off of both levels. The later commits change documents only.
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, with ideal clocks before the tree and propagated clocks after
