@@ -173,9 +173,18 @@ The tile in the top is the fifth pass's, with its routed views.
                  tile's abstract (now a pending row)
    fail  levels  the tile's own sign-off fails (now a pending row)
    open  record  as before
-   not finished  clocks, sdc, constrained, exceptions (timing run), gatesim
-                 and routing (logic and layout run): still running when the
-                 work was handed in, 2 h 15 min after they started
+   pass  constrained, exceptions (after 2 h 35 min)
+   fail  clocks  clock slew 129.8 ps at TT on u_power.column[2].phy_copy_reg,
+                 29 of 7,428 register clock pins over 60 ps (now a pending
+                 row)
+   fail  sdc     in func_iso the clock does not reach the -reference_pin of
+                 the PHY ports' budgets (1,075 inputs, 536 outputs), so they
+                 are not timed: func_iso sources func's constraints, whose
+                 at_mean_arrival picks the pin, and sets the isolation
+                 registers' case analysis afterwards (now a pending row;
+                 the case analysis needs to come first)
+   not finished  gatesim and routing (logic and layout run): still running
+                 when the work was handed in, 2 h 30 min after they started
 
 Sign-off's ir check, fed at the top's bump pins on M9, gives VDD 1.64%,
 VDD_SW 0.79% and VSS 0.81% against 2.1%, and passes; the pending row that

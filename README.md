@@ -101,11 +101,12 @@ the timing checks, `lvs`, `drc`, and the project's checks with the bench.
 | drc | fail (now a pending row): 2 M4.S.1 markers at the router's VSS spacing marker, in the 36 windows that the deck ran on | fail (now a pending row): 34 M9.W.5 markers (M9 at most 2 um wide) at the 16 um bump landings, in the 435 windows that the deck ran on |
 | slack | fail (now a pending row): setup -106.0 ps at SS in func (the configuration decoder), output setup -8.4 ps, hold -15.0 ps at FF on scan shift paths | open: setup -263.5 ps at SS in func (1,924 endpoints), -241.7 ps in func_iso, output setup -122.7 ps; hold -44.0 ps at FF, -36.9 ps at SS |
 | electrical | open: 135 pins over the slew limit at SS, worst 432 ps after the configuration decoder | open: 672 pins over the slew limit at SS, 356 at TT, 323 at FF; worst 2.627 ns at two scan enable tree buffers |
-| clocks | open: clock slew 119.5 ps at TT, 20 register clock pins over 60 ps | not finished: still running when the work was handed in |
+| clocks | open: clock slew 119.5 ps at TT, 20 register clock pins over 60 ps | fail (now a pending row): clock slew 129.8 ps at TT on a PHY isolation copy, 29 of 7,428 register clock pins over 60 ps |
 | power | pass: 8.69 mW at TT | pass |
 | ir | pass (the third pass's pending row is removed) | pass: VDD 1.64%, VDD_SW 0.79%, VSS 0.81% (the fourth pass's pending row is removed) |
 | corners, parasitics | pass | pass |
-| sdc, constrained, exceptions | pass | not finished: still running when the work was handed in, after 2 h 15 min (they pass in the early run on the synthesized top) |
+| sdc | pass | fail (now a pending row): in `func_iso` the PHY ports' budgets are not timed, since `at_mean_arrival` picks its reference pin before the isolation registers' case analysis is set |
+| constrained, exceptions | pass | pass |
 | macros | not applicable | fail (now a pending row): the top was laid out with the tree-stage tile abstract, whose implant-layer obstructions differ from the routed tile's |
 | levels | not applicable | fail (now a pending row): the tile's own sign-off fails |
 | goals | not applicable | pass |
