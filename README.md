@@ -242,7 +242,11 @@ the third pass were:
   fails on the final netlist. The nets from the south tiles' outputs to
   their clamps need to be kept from repair (not yet done).
 - Top slew: 672 pins over the limit at SS, worst 2.627 ns at the inputs
-  of two scan enable tree buffers.
+  of two scan enable tree buffers; clock slew 129.8 ps at TT on 29 register
+  clock pins, the worst at a PHY isolation copy.
+- Top constraints: in `func_iso` the PHY ports' budgets are not timed,
+  because `vwr_top_func_iso.sdc` sets the isolation registers' case
+  analysis after `at_mean_arrival` has picked the reference pin.
 - Top routing: 32 markers, 4 of them shorts between signal nets in the
   spine; the top's ECO stage only reports.
 - Top IR by the own maps: VDD 2.686% against 2.1% along the south channel
