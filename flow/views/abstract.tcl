@@ -17,9 +17,15 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set outline [format "%.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+# The implant layers' obstructions cover the outline too: drawn from the
+# placed cells, they followed the outermost filler, so that the abstract of
+# one routed tile (1.080 um from the west edge) and of the same tile with
+# its fill placed again (1.039 um) differed, and the top's layout no longer
+# matched the abstract that sign-off reads. The top places nothing over a
+# tile in any case.
 set routing_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
+  if {[$layer getType] in {ROUTING IMPLANT}} {
     lappend routing_layers [$layer getName]
   }
 }
@@ -47,7 +53,7 @@ foreach line $lines {
   }
   lappend out $line
 }
-set expected {M1 M2 M3 M4 M5 M6}
+set expected {LVTN LVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6}
 if {$widened ne $expected} {
   error "the abstract blocks routing layers {$widened}, expected {$expected}"
 }

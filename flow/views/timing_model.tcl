@@ -23,13 +23,21 @@ if {$::env(VIEW_ROUTED)} {
   source flow/common/extraction.tcl
   set_cut_resistances
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  # The extraction fills the database only; timing reads its wires once they
+  # are written out and read back. Without this the model and the latency
+  # below had no wires at all: the routed tile's registers then read a
+  # median latency at SS of 179.3 ps, against 250.8 ps with the extracted
+  # wires, which the tile's own timing and flat timing agree with.
+  set spef $::env(VIEW_DIR)/vwr_tile_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   # as the tile's own stages estimate them: its tree runs on M5, whose
   # resistance is well under the platform's clock wire. The view from the
   # tile's tree stage gives its registers a median latency at SS of 240.9 ps
-  # with this and 257.9 ps without, against 179.3 ps in the view from the
-  # routed tile, so such a view serves the top's placement only, and the
-  # top's tree is built against the routed tile's views.
+  # with this and 257.9 ps without, and the routed tile's tree differs again,
+  # so such a view serves the top's placement only, and the top's tree is
+  # built against the routed tile's views.
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
