@@ -72,7 +72,40 @@ $root setPlacementStatus PLACED
 set trunk [odb::dbNet_create $block scan_en_tree_root_net]
 [$root findITerm Y] connect $trunk
 [$root findITerm A] connect $scan_enable
-foreach iterm $trunks {
-  $iterm connect $trunk
+# A level as wide as the top carries the root's net east in a line of
+# repeaters (scan_enable_repeater_pitch, microns): from the west edge the
+# root alone drove the routed sixth pass's trunk buffers up to 700 um away
+# with 2.6 ns of slew. Each trunk buffer joins the last repeater west of it,
+# on the die's middle row.
+set repeaters 0
+if {[info exists scan_enable_repeater_pitch]} {
+  set pitch [ord::microns_to_dbu $scan_enable_repeater_pitch]
+  set die [$block getDieArea]
+  set row_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set ordered {}
+  foreach iterm $trunks {
+    set box [[$iterm getInst] getBBox]
+    lappend ordered [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+  }
+  set line_net $trunk
+  set line_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  foreach entry [lsort -integer -index 0 $ordered] {
+    lassign $entry x iterm
+    while {$x - $line_x > $pitch} {
+      set line_x [expr {$line_x + $pitch}]
+      set repeater [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] scan_en_line_$repeaters]
+      $repeater setLocation $line_x $row_y
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $line_net
+      set line_net [odb::dbNet_create $block scan_en_line_${repeaters}_net]
+      [$repeater findITerm Y] connect $line_net
+      incr repeaters
+    }
+    $iterm connect $line_net
+  }
+} else {
+  foreach iterm $trunks {
+    $iterm connect $trunk
+  }
 }
-puts "scan enable: [llength $loads] pins, [llength $leaves] leaf, [llength $branches] branch and [llength $trunks] trunk buffers"
+puts "scan enable: [llength $loads] pins, [llength $leaves] leaf, [llength $branches] branch and [llength $trunks] trunk buffers, $repeaters repeaters"

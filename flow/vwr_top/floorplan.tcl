@@ -283,3 +283,30 @@ for {set k 0} {$k < 4} {incr k} {
   }
   make_fence phy_$tile $members $x0 $channel_y0 $x1 $channel_y1 INCLUSIVE
 }
+
+# switched outputs
+# A south tile's output may reach nothing but its clamp: a buffer that repair
+# put ahead of a clamp would be an always-on cell reading a switched, possibly
+# floating, net (the sixth pass's hold repair put four BUFx2 on tile 7's link
+# outputs). These nets are kept from every repair, and any hold or setup
+# margin they need is found past the clamp.
+set kept 0
+foreach k {4 5 6 7} {
+  foreach iterm [[dict get $tiles $k] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![regexp "^u_clamp_(link|phy)_$k\\." [[$load getInst] getName]]} {
+        error "tile $k's output net [$net getName] reaches [[$load getInst] getName], not a clamp"
+      }
+    }
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept < 1000} {
+  error "only $kept output nets of the south tiles found"
+}
+puts "$kept output nets of the south tiles kept from repair"

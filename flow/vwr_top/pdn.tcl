@@ -167,19 +167,31 @@ bridge M8 {VDD_SW VSS} [expr {2 * ($tile_pitch - [lindex $tile_size 0])}]
 bridge M9 {VSS} [expr {2 * $macro_halo + 2 * [dict get $strap_layers M8 pitch]}]
 
 # bump landings
-# Each pad is a stripe on its net and a pin of the block, so the supply
-# sources of the top are its bumps.
+# A bump lands on the M9 straps of its net under its pad: each strap's piece
+# under the 16 um pad is a pin of the block, so the supply sources of the top
+# are its bumps. The pad itself is not drawn on M9, where the deck allows
+# no wire wider than 2 um; the straps under it are 1.6 um wide.
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
 set half [ord::microns_to_dbu [expr {$bump_pad / 2}]]
 set pads [dict create]
+set strap_boxes [dict create]
 foreach net_name {VDD VDD_SW VSS} {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   $bterm setSpecial
-  dict set pads $net_name [list $net [odb::dbSWire_create $net ROUTED] $bterm]
+  dict set pads $net_name [list $net $bterm]
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict set strap_boxes $net_name $boxes
 }
 # A bump over the south row needs its strap group over a single south tile,
 # so a column that falls on a channel between south tiles has no bump there.
@@ -188,6 +200,7 @@ set reach [expr {max(abs([tcl::mathfunc::min {*}[dict get $bump_straps offsets]]
 set south_box [[$block findInst [lindex $south_tiles 0]] getBBox]
 set south_y0 [ord::dbu_to_microns [$south_box yMin]]
 set south_y1 [ord::dbu_to_microns [$south_box yMax]]
+set straps_per_bump [llength [dict get $bump_straps offsets]]
 set skipped 0
 foreach x $columns {
   set column [lsearch -exact $columns $x]
@@ -204,18 +217,38 @@ foreach x $columns {
     } else {
       set net_name VDD
     }
-    lassign [dict get $pads $net_name] net swire bterm
+    lassign [dict get $pads $net_name] net bterm
     set cx [ord::microns_to_dbu $x]
     set cy [ord::microns_to_dbu $y]
-    set box [list [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]]
-    odb::dbSBox_create $swire $m9 {*}$box STRIPE
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m9 {*}$box
-    $pin setPlacementStatus FIRM
+    set px0 [expr {$cx - $half}]
+    set py0 [expr {$cy - $half}]
+    set px1 [expr {$cx + $half}]
+    set py1 [expr {$cy + $half}]
+    set landed 0
+    foreach box [dict get $strap_boxes $net_name] {
+      lassign $box x0 y0 x1 y1
+      set lx0 [expr {max($x0, $px0)}]
+      set ly0 [expr {max($y0, $py0)}]
+      set lx1 [expr {min($x1, $px1)}]
+      set ly1 [expr {min($y1, $py1)}]
+      # a strap that crosses the pad whole, not one that only touches it
+      if {$lx1 - $lx0 < $x1 - $x0 || $ly1 - $ly0 < $py1 - $py0} {
+        continue
+      }
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $m9 $lx0 $ly0 $lx1 $ly1
+      $pin setPlacementStatus FIRM
+      incr landed
+    }
+    if {$landed != $straps_per_bump} {
+      error [format "bump at %.1f %.1f um: %d %s straps under the pad, expected %d" \
+        $x $y $landed $net_name $straps_per_bump]
+    }
   }
 }
 foreach net_name {VDD VDD_SW VSS} {
-  puts "$net_name: [llength [[lindex [dict get $pads $net_name] 2] getBPins]] bumps"
+  set count [llength [[lindex [dict get $pads $net_name] 1] getBPins]]
+  puts "$net_name: [expr {$count / $straps_per_bump}] bumps, $count strap pins"
 }
 puts "bumps left out over channels between south tiles: $skipped"
 

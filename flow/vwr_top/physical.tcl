@@ -125,6 +125,9 @@ set min_signal_layer M2
 # placement
 set place_density 0.55
 set scan_chains 32
+# The scan enable's root stands at the west edge, and a BUFx8 repeats its net
+# every 100 um along the spine to the trunk buffers.
+set scan_enable_repeater_pitch 100
 
 # The isolation registers stay off the chains, so that shifting never opens
 # or closes a clamp.
