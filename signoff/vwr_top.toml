@@ -26,10 +26,10 @@ gds = "build/vwr_tile/final.gds"
 lib = { slow = "build/views/vwr_tile_ss.lib", typical = "build/views/vwr_tile_tt.lib", fast = "build/views/vwr_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis; the tiles' scan_in pins, tied low in the synthesized top, are stitched to the spine's chain segments, and with scan_en at 0 each tile's scan flops take D"
 
 # scan chain ends in the functional modes: scan_in 40% of the core cycle as in
 # shift; scan_out keeps 5% of the core cycle for its pad, and its paths are
