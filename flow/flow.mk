@@ -1,5 +1,19 @@
 FLOW_COMMON := flow/common/setup.tcl
 
+# content stamps
+# A stage depends on the content of its scripts and sources, not on their
+# dates, so that a checkout laid anew over a kept build folder reruns only
+# the stages whose inputs changed. Each source file has a stamp under
+# build/stamps holding its MD5 sum, written again only when the sum changes;
+# a file that is newer than its stamp with the same sum takes the stamp's
+# date, so that make -n shows only what would run. Build products
+# (databases, views) are compared by date as usual.
+STAMP_DIR := build/stamps
+stamps = $(foreach file,$(1),$(STAMP_DIR)/$(file).md5)
+$(STAMP_DIR)/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new && if cmp -s $@.new $@; then rm -f $@.new; touch -r $@ $*; else mv -f $@.new $@; fi
+
 # the RTL files that a level's design.tcl lists
 flow_rtl = $(shell printf 'source flow/%s/design.tcl\nputs $$rtl_files\n' $(1) | tclsh)
 
@@ -26,48 +40,48 @@ $(1)_DESIGN := flow/$(2)/design.tcl
 $(1)_RTL := $$(call flow_rtl,$(2))
 $(1)_PHYSICAL := flow/$(2)/physical.tcl $$(wildcard flow/$(2)/*.sdc)
 
-$$($(3))/1_synth.v: $$($(1)_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/flop_map.v flow/common/clock_gate_asap7.sv $$($(1)_DESIGN)
+$$($(3))/1_synth.v: $$(call stamps,$$($(1)_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/flop_map.v flow/common/clock_gate_asap7.sv $$($(1)_DESIGN))
 	mkdir -p $$($(3))/logs
 	LEVEL=$(2) BUILD_DIR=$$($(3)) TMPDIR=/tmp yosys -c flow/common/synth.tcl \
 		> $$($(3))/logs/1_synth.log 2>&1 || { tail -n 40 $$($(3))/logs/1_synth.log; exit 1; }
 
-$$($(3))/1_scan.odb: $$($(3))/1_synth.v flow/common/scan.tcl $$(FLOW_COMMON) $$($(1)_DESIGN)
+$$($(3))/1_scan.odb: $$($(3))/1_synth.v $$(call stamps,flow/common/scan.tcl $$(FLOW_COMMON) $$($(1)_DESIGN))
 	$$(call flow_openroad,$(2),$$($(3)),scan,1_scan)
 
-$$($(3))/2_1_floorplan.odb: $$($(3))/1_scan.odb flow/common/floorplan.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/2_1_floorplan.odb: $$($(3))/1_scan.odb $$(call stamps,flow/common/floorplan.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),floorplan,2_1_floorplan)
 
-$$($(3))/2_2_taps.odb: $$($(3))/2_1_floorplan.odb flow/common/taps.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/2_2_taps.odb: $$($(3))/2_1_floorplan.odb $$(call stamps,flow/common/taps.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),taps,2_2_taps)
 
-$$($(3))/2_3_pdn.odb: $$($(3))/2_2_taps.odb flow/common/pdn.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/2_3_pdn.odb: $$($(3))/2_2_taps.odb $$(call stamps,flow/common/pdn.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),pdn,2_3_pdn)
 
-$$($(3))/3_3_place_gp.odb: $$($(3))/2_3_pdn.odb flow/common/place.tcl flow/common/scan_enable.tcl flow/common/scan_chains.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/3_3_place_gp.odb: $$($(3))/2_3_pdn.odb $$(call stamps,flow/common/place.tcl flow/common/scan_enable.tcl flow/common/scan_chains.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),place,3_3_place_gp)
 
-$$($(3))/3_4_resized.odb: $$($(3))/3_3_place_gp.odb flow/common/repair.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/3_4_resized.odb: $$($(3))/3_3_place_gp.odb $$(call stamps,flow/common/repair.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),repair,3_4_resized)
 
-$$($(3))/3_5_place_dp.odb: $$($(3))/3_4_resized.odb flow/common/detail.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/3_5_place_dp.odb: $$($(3))/3_4_resized.odb $$(call stamps,flow/common/detail.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),detail,3_5_place_dp)
 
-$$($(3))/4_1_cts.odb: $$($(3))/3_5_place_dp.odb flow/common/cts.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/4_1_cts.odb: $$($(3))/3_5_place_dp.odb $$(call stamps,flow/common/cts.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),cts,4_1_cts)
 
-$$($(3))/5_1_grt.odb: $$($(3))/4_1_cts.odb flow/common/global_route.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/5_1_grt.odb: $$($(3))/4_1_cts.odb $$(call stamps,flow/common/global_route.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),global_route,5_1_grt)
 
-$$($(3))/5_2_route.odb: $$($(3))/5_1_grt.odb flow/common/route.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/5_2_route.odb: $$($(3))/5_1_grt.odb $$(call stamps,flow/common/route.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),route,5_2_route)
 
-$$($(3))/5_3_eco.odb: $$($(3))/5_2_route.odb flow/common/eco.tcl flow/common/eco_fix.tcl flow/common/eco_slew.tcl flow/common/eco_extract.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/5_3_eco.odb: $$($(3))/5_2_route.odb $$(call stamps,flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_fix.tcl flow/common/eco_slew.tcl flow/common/eco_extract.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),eco,5_3_eco)
 
-$$($(3))/final.odb: $$($(3))/5_3_eco.odb flow/common/finish.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$$($(3))/final.odb: $$($(3))/5_3_eco.odb $$(call stamps,flow/common/finish.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),finish,6_finish)
 
-$$($(3))/final.gds: $$($(3))/final.odb flow/common/gds.py $$($(1)_GDS_FILES)
+$$($(3))/final.gds: $$($(3))/final.odb $$(call stamps,flow/common/gds.py) $$($(1)_GDS_FILES)
 	rm -f $$@
 	klayout -zz -rd def=$$($(3))/final.def -rd top=$(2) -rd lefs="$$(CELL_LEFS) $$($(1)_GDS_LEFS)" \
 		-rd gds="$$(CELL_GDS) $$($(1)_GDS_FILES)" -rd out=$$@ -r flow/common/gds.py \
@@ -92,7 +106,7 @@ $(1)-repair: $$($(3))/3_4_resized.odb
 $(1)-detail: $$($(3))/3_5_place_dp.odb
 
 # constraints, supplies and endpoints of the placed design, one session a mode
-$(1)-checks: $$($(3))/3_3_place_gp.odb flow/common/checks.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL)
+$(1)-checks: $$($(3))/3_3_place_gp.odb $$(call stamps,flow/common/checks.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(foreach mode,$(4),export CHECK_MODE=$$(mode) CHECK_STAGE=3_3_place_gp.odb; $$(call flow_openroad,$(2),$$($(3)),checks,checks_$$(mode));)
 endef
 

@@ -19,13 +19,13 @@ view_openroad = mkdir -p $(VIEWS_BUILD)/logs && \
 	openroad -exit -no_init -threads 4 flow/views/$(1).tcl \
 	> $(VIEWS_BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(VIEWS_BUILD)/logs/$(2).log; exit 1; }
 
-$(VIEWS_BUILD)/vwr_tile.lef: $(TILE_VIEW_SOURCE) flow/views/abstract.tcl
+$(VIEWS_BUILD)/vwr_tile.lef: $(TILE_VIEW_SOURCE) $(call stamps,flow/views/abstract.tcl)
 	rm -f $@
 	$(call view_openroad,abstract,abstract,)
 	grep -q '^MACRO vwr_tile$$' $@
 
 # one session a corner
-$(VIEWS_BUILD)/vwr_tile_%.lib: $(TILE_VIEW_SOURCE) flow/views/timing_model.tcl flow/common/extraction.tcl flow/views/vwr_tile_views.sdc
+$(VIEWS_BUILD)/vwr_tile_%.lib: $(TILE_VIEW_SOURCE) $(call stamps,flow/views/timing_model.tcl flow/common/extraction.tcl flow/views/vwr_tile_views.sdc)
 	rm -f $@
 	$(call view_openroad,timing_model,timing_model_$*,VIEW_CORNER=$*)
 	grep -q 'cell ("vwr_tile")' $@
@@ -35,20 +35,20 @@ views: $(TILE_VIEWS)
 
 # stage steps of the top, beside the common rules
 # The top is linked against the views from its scan stage on.
-$(TOP_BUILD)/1_synth.v: flow/vwr_top/vwr_tile_stub.sv
+$(TOP_BUILD)/1_synth.v: $(call stamps,flow/vwr_top/vwr_tile_stub.sv)
 $(TOP_BUILD)/1_scan.odb: $(TILE_VIEWS)
-$(TOP_BUILD)/2_1_floorplan.odb: flow/vwr_top/floorplan.tcl
-$(TOP_BUILD)/2_3_pdn.odb: flow/vwr_top/pdn.tcl
-$(TOP_BUILD)/3_3_place_gp.odb: flow/vwr_top/scan_chains.tcl
-$(TOP_BUILD)/3_4_resized.odb: flow/vwr_top/repair.tcl
-$(TOP_BUILD)/3_5_place_dp.odb: flow/vwr_top/detail.tcl
-$(TOP_BUILD)/4_1_cts.odb: flow/vwr_top/cts.tcl flow/vwr_top/cts_after.tcl
+$(TOP_BUILD)/2_1_floorplan.odb: $(call stamps,flow/vwr_top/floorplan.tcl)
+$(TOP_BUILD)/2_3_pdn.odb: $(call stamps,flow/vwr_top/pdn.tcl)
+$(TOP_BUILD)/3_3_place_gp.odb: $(call stamps,flow/vwr_top/scan_chains.tcl)
+$(TOP_BUILD)/3_4_resized.odb: $(call stamps,flow/vwr_top/repair.tcl)
+$(TOP_BUILD)/3_5_place_dp.odb: $(call stamps,flow/vwr_top/detail.tcl)
+$(TOP_BUILD)/4_1_cts.odb: $(call stamps,flow/vwr_top/cts.tcl flow/vwr_top/cts_after.tcl)
 
 # crossbar paths and cell counts of the placed top
 .PHONY: top-report
 top-report: $(TOP_BUILD)/reports/paths.txt
 
-$(TOP_BUILD)/reports/paths.txt: $(TOP_BUILD)/3_5_place_dp.odb flow/vwr_top/report_paths.tcl
+$(TOP_BUILD)/reports/paths.txt: $(TOP_BUILD)/3_5_place_dp.odb $(call stamps,flow/vwr_top/report_paths.tcl)
 	mkdir -p $(TOP_BUILD)/logs
 	LEVEL=vwr_top BUILD_DIR=$(TOP_BUILD) openroad -exit -no_init -threads 4 flow/vwr_top/report_paths.tcl \
 		> $(TOP_BUILD)/logs/report_paths.log 2>&1 || { tail -n 40 $(TOP_BUILD)/logs/report_paths.log; exit 1; }
