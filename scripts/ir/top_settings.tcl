@@ -5,7 +5,7 @@ set nets {VDD VDD_SW VSS}
 set supply 0.7
 set target_pct 2.1
 set feed bumps
-# bumps used for each net, 0 for all
+# bump pins used for each net, 0 for all (three pins a bump)
 set bump_limit 0
 set tile_master vwr_tile
 set tile_load vias
