@@ -1,3 +1,52 @@
+# slow clock edges at the sinks
+# In the sixth pass 29 register clock pins had more than the 60 ps allowed
+# at TT, up to 130 ps: leaves of the built tree that stretch over 100 um
+# (clkbuf_leaf_28, from the config decoder to the order registers of input
+# 6) and the PHY isolation copies in the south channel, which hang on trunk
+# nets across a south tile. A net's sinks whose estimated slew exceeds
+# clock_sink_slew at the slowest corner are grouped in squares of
+# clock_sink_bin, and each group gets a buffer of its own at its centre.
+estimate_parasitics -placement
+set slow_sinks [dict create]
+set sink_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_sink_slew} {
+    set net [get_nets -of_objects $pin]
+    dict lappend slow_sinks [get_full_name $net] $pin
+    dict set sink_nets [get_full_name $net] $net
+  }
+}
+set sink_buffers 0
+set bin [ord::microns_to_dbu $clock_sink_bin]
+dict for {net_name pins} $slow_sinks {
+  # sinks of one net in squares of clock_sink_bin
+  set groups [dict create]
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend groups [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $pin $x $y]
+  }
+  dict for {square members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set x [ord::dbu_to_microns [expr {round($x / [llength $members])}]]
+    set y [ord::dbu_to_microns [expr {round($y / [llength $members])}]]
+    # insert_buffer appends a number to both names
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_sink_buffer \
+      -net [dict get $sink_nets $net_name] -load_pins [lmap member $members {lindex $member 0}] \
+      -location [list $x $y] -buffer_name clock_sink_buffer_$sink_buffers \
+      -net_name clock_sink_net_$sink_buffers]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    incr sink_buffers
+  }
+}
+puts "clock sinks over $clock_sink_slew ps: [llength [concat {*}[dict values $slow_sinks]]] on [dict size $slow_sinks] nets, given $sink_buffers buffers ($clock_sink_buffer)"
+
 # tiles on the built tree
 # Each tile's clock pin, taken off the clock net before the build
 # (flow/vwr_top/cts.tcl), is driven by a buffer of its own beside the pin.

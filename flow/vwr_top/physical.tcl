@@ -164,6 +164,13 @@ set hang_slope 0.6
 set hang_rounds 4
 set hang_tolerance 15
 
+# register clock pins over 50 ps of estimated slew at SS after the build get
+# a BUFx8 for each 25 um square of them (flow/vwr_top/cts_after.tcl); the
+# limit is 60 ps at TT
+set clock_sink_slew 50
+set clock_sink_bin 25
+set clock_sink_buffer BUFx8_ASAP7_75t_L
+
 # setup repair
 # Verbose, since repair_timing otherwise prints no line between its first
 # move and the end of its first phase. Each move on the grant paths re-times
