@@ -5,7 +5,12 @@
 # 6) and the PHY isolation copies in the south channel, which hang on trunk
 # nets across a south tile. A net's sinks whose estimated slew exceeds
 # clock_sink_slew at the slowest corner are grouped in squares of
-# clock_sink_bin, and each group gets a buffer of its own at its centre.
+# clock_sink_bin. The square nearest the net's driver stays on it, and each
+# other square gets a copy of the driver at its centre, fed like the driver,
+# so that its sinks stay at the same depth of the tree. A buffer added
+# below the driver instead made those sinks 47 ps late on the median and
+# cost 150 ps of setup on paths that start at them.
+set block [ord::get_db_block]
 estimate_parasitics -placement
 set slow_sinks [dict create]
 set sink_nets [dict create]
@@ -16,17 +21,30 @@ foreach pin [all_registers -clock_pins] {
     dict set sink_nets [get_full_name $net] $net
   }
 }
-set sink_buffers 0
 set bin [ord::microns_to_dbu $clock_sink_bin]
+set copies 0
 dict for {net_name pins} $slow_sinks {
-  # sinks of one net in squares of clock_sink_bin
+  set driver_pin [get_pins -of_objects [dict get $sink_nets $net_name] -filter "direction == output"]
+  if {[llength $driver_pin] != 1} {
+    error "clock net $net_name has [llength $driver_pin] drivers"
+  }
+  set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+  set output_name [get_property $driver_pin lib_pin_name]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # sinks in squares, with their centres
   set groups [dict create]
   foreach pin $pins {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend groups [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $pin $x $y]
+    dict lappend groups [list [expr {$x / $bin}] [expr {$y / $bin}]] [list [$inst findITerm [get_property $pin lib_pin_name]] $x $y]
   }
+  set centres [dict create]
+  set nearest ""
   dict for {square members} $groups {
     set x 0.0
     set y 0.0
@@ -34,18 +52,91 @@ dict for {net_name pins} $slow_sinks {
       set x [expr {$x + [lindex $member 1]}]
       set y [expr {$y + [lindex $member 2]}]
     }
-    set x [ord::dbu_to_microns [expr {round($x / [llength $members])}]]
-    set y [ord::dbu_to_microns [expr {round($y / [llength $members])}]]
-    # insert_buffer appends a number to both names
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_sink_buffer \
-      -net [dict get $sink_nets $net_name] -load_pins [lmap member $members {lindex $member 0}] \
-      -location [list $x $y] -buffer_name clock_sink_buffer_$sink_buffers \
-      -net_name clock_sink_net_$sink_buffers]]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    incr sink_buffers
+    set x [expr {round($x / [llength $members])}]
+    set y [expr {round($y / [llength $members])}]
+    dict set centres $square [list $x $y]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $square
+      set nearest_distance $distance
+    }
+  }
+
+  dict for {square members} $groups {
+    if {$square eq $nearest} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_sink_copy_$copies]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block clock_sink_net_$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $output_name] connect $copy_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [dict get $centres $square] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr copies
   }
 }
-puts "clock sinks over $clock_sink_slew ps: [llength [concat {*}[dict values $slow_sinks]]] on [dict size $slow_sinks] nets, given $sink_buffers buffers ($clock_sink_buffer)"
+puts "clock sinks over $clock_sink_slew ps: [llength [concat {*}[dict values $slow_sinks]]] on [dict size $slow_sinks] nets, given $copies copies of their drivers"
+
+# register tree behind the root
+# Each tile hangs on the tree where the arrival leaves its registers, the
+# tile's latency behind its pin, at the spine registers' median (below). The
+# root stands in the middle of the spine, and with the tile latency of the
+# routed tile's view (250.8 ps at SS) the east tiles found no net early
+# enough within reach: tiles 3 and 7 came 115 to 127 ps late in this pass's
+# first tree. The register tree therefore starts behind a chain of buffers
+# beside the root, added until its median has moved root_delay ps, and the
+# tiles hang above that chain.
+proc register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend arrivals $value
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+estimate_parasitics -placement
+set start_median [register_median]
+set root [$block findInst clock_root]
+lassign [$root getLocation] root_x root_y
+set chain_net [[$root findITerm Y] getNet]
+set chain_master [[ord::get_db] findMaster $root_delay_buffer]
+set chain 0
+while {[register_median] - $start_median < $root_delay} {
+  if {$chain == 12} {
+    error "the register tree moved only [expr {[register_median] - $start_median}] ps behind 12 buffers"
+  }
+  set buffer [odb::dbInst_create $block $chain_master clock_root_delay_$chain]
+  set next_net [odb::dbNet_create $block clock_root_delay_net_$chain]
+  $next_net setSigType CLOCK
+  foreach iterm [$chain_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $next_net
+    }
+  }
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $next_net
+  $buffer setLocation $root_x [expr {$root_y + ($chain + 1) * 270}]
+  $buffer setPlacementStatus PLACED
+  set chain_net $next_net
+  incr chain
+  estimate_parasitics -placement
+}
+puts [format "register tree behind %d buffers: median %.1f ps, %.1f ps later" $chain [register_median] [expr {[register_median] - $start_median}]]
 
 # tiles on the built tree
 # Each tile's clock pin, taken off the clock net before the build

@@ -165,11 +165,17 @@ set hang_rounds 4
 set hang_tolerance 15
 
 # register clock pins over 50 ps of estimated slew at SS after the build get
-# a BUFx8 for each 25 um square of them (flow/vwr_top/cts_after.tcl); the
-# limit is 60 ps at TT
+# a copy of their driver for each 25 um square of them
+# (flow/vwr_top/cts_after.tcl); the limit is 60 ps at TT
 set clock_sink_slew 50
 set clock_sink_bin 25
-set clock_sink_buffer BUFx8_ASAP7_75t_L
+
+# The register tree starts behind BUFx4 buffers beside the root, until its
+# median arrival has moved 110 ps, so that the east tiles can be hung early
+# enough: from the root, a repeated line to tile 3's clock pin, about 320 um
+# away, takes 60 + 0.6 ps a micron (above).
+set root_delay 110
+set root_delay_buffer BUFx4_ASAP7_75t_L
 
 # setup repair
 # Verbose, since repair_timing otherwise prints no line between its first
