@@ -75,7 +75,7 @@ $$($(3))/5_1_grt.odb: $$($(3))/4_1_cts.odb $$(call stamps,flow/common/global_rou
 $$($(3))/5_2_route.odb: $$($(3))/5_1_grt.odb $$(call stamps,flow/common/route.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),route,5_2_route)
 
-$$($(3))/5_3_eco.odb: $$($(3))/5_2_route.odb $$(call stamps,flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_fix.tcl flow/common/eco_slew.tcl flow/common/eco_extract.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
+$$($(3))/5_3_eco.odb: $$($(3))/5_2_route.odb $$(call stamps,flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_release.py flow/common/eco_fix.tcl flow/common/eco_slew.tcl flow/common/eco_extract.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),eco,5_3_eco)
 
 $$($(3))/final.odb: $$($(3))/5_3_eco.odb $$(call stamps,flow/common/finish.tcl flow/common/extraction.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))

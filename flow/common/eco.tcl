@@ -92,7 +92,12 @@ if {$fix} {
   set_route_layers
   global_route -start_incremental
   source flow/common/eco_fix.tcl
-  eco_setup_paths $eco_setup_rounds $eco_setup_path_count $eco_setup_stage_delay
+  set vt_first [expr {[info exists eco_setup_vt_first] && $eco_setup_vt_first}]
+  eco_setup_paths $eco_setup_rounds $eco_setup_path_count $eco_setup_stage_delay $vt_first
+  lassign [slvt_share] share
+  utl::redirectFileAppendBegin $report
+  puts [format "setup edits: %d cells to SLVT, SLVT share %.2f%%" $vt_swaps [expr {100 * $share}]]
+  utl::redirectFileEnd
   eco_hold_buffers $eco_hold_rounds $eco_hold_margin $eco_hold_buffer
   utl::redirectFileAppendBegin $report
   puts "edits: $eco_hold_count hold buffers; on the extracted wires of the old nets"
@@ -121,8 +126,24 @@ if {$fix} {
     exit 0
   }
 }
+# A cell that kept its place and footprint (the same master, or its twin of
+# the other threshold voltage) is held while the changed ones are legalized:
+# a cell sized up must be free to move off its neighbours.
+proc same_footprint {old new} {
+  expr {[regsub {_ASAP7_75t_S?L$} $old {}] eq [regsub {_ASAP7_75t_S?L$} $new {}]}
+}
+proc unchanged {inst} {
+  global routed
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    return 0
+  }
+  lassign [dict get $routed $name] old_master old_x old_y
+  lassign [$inst getLocation] x y
+  return [expr {$x == $old_x && $y == $old_y && [same_footprint $old_master [[$inst getMaster] getName]]}]
+}
 foreach inst [$block getInsts] {
-  if {[dict exists $routed [$inst getName]]} {
+  if {[unchanged $inst]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -137,9 +158,7 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+  if {[unchanged $inst]} {
     continue
   }
   lappend changed [$inst getBBox]
@@ -200,9 +219,7 @@ if {$marker_reroute} {
 # under eco_fix, the nets of the changed cells themselves
 if {$fix} {
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+    if {[unchanged $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -232,69 +249,51 @@ if {$fix} {
 }
 global_connect
 
-# A pin whose access points the kept wires of other nets cover stops the
-# router (DRT-1231), on the routed tile at a flop beside a resized buffer.
-# The nets of that cell and of the cells within 2 um of it then lose their
-# wires too, and the router starts again, at most five times.
-# A level may narrow that reach (eco_release_reach, microns): on the fifth
-# pass's tile, 2 um released 195 nets around one flop and left 961 markers.
-if {[info exists eco_release_reach]} {
-  set release_reach [ord::microns_to_dbu $eco_release_reach]
-} else {
-  set release_reach $reach
+# Every touched net needs a guide, which the database keeps for the route
+# sessions below.
+set unguided 0
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
 }
-proc release_around {pin_name} {
-  global block release_reach
-  set reach $release_reach
-  set inst [$block findInst [lindex [split $pin_name /] 0]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance for the pin $pin_name"
-  }
-  set centre [$inst getBBox]
-  set released 0
-  foreach other [$block getInsts] {
-    set box [$other getBBox]
-    if {[$box xMax] + $reach < [$centre xMin] || [$box xMin] - $reach > [$centre xMax] ||
-        [$box yMax] + $reach < [$centre yMin] || [$box yMin] - $reach > [$centre yMax]} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-      }
-    }
-  }
-  puts "eco: $released nets around $pin_name routed again"
+if {$unguided} {
+  error "eco: $unguided of the [dict size $touched] nets to route have no guide"
 }
 
+# The detailed route runs in sessions of its own (flow/common/eco_route.tcl),
+# each from the edited database. A pin whose access points the kept wires
+# of other nets cover stops the router (DRT-1231); on the routed tile it was
+# a flop with 55 nets passing within 0.1 um of it. The wires of the nets of
+# the cells within eco_release_reach microns of that cell (default 2), and
+# of every net whose wire passes that close, are then destroyed
+# (flow/common/eco_release.py), and a new session routes again, at most five
+# times. A second route in the session that had stopped started from the
+# first one's 947 markers and left 961 after its passes (fifth pass's tile),
+# hence the new session.
+set release_reach [expr {[info exists eco_release_reach] ? $eco_release_reach : 2.0}]
+file delete -force $build/5_3_eco.odb
+save_stage 5_3_eco_edited.odb
 set attempt_log $build/reports/5_3_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-  utl::redirectFileBegin $attempt_log
+  file delete -force $attempt_log
   set failed [catch {
-    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-      -droute_end_iter $route_iterations -or_seed 1 -verbose 1
+    exec env LEVEL=$::env(LEVEL) BUILD_DIR=$::env(BUILD_DIR) \
+      openroad -exit -no_init -threads $thread_count flow/common/eco_route.tcl >@ stdout 2>@ stderr
   } message]
-  utl::redirectFileEnd
-  set handle [open $attempt_log]
-  set text [read $handle]
-  close $handle
-  puts $text
-  if {!$failed} {
+  if {!$failed && [file exists $build/5_3_eco.odb]} {
     break
+  }
+  set text ""
+  if {[file exists $attempt_log]} {
+    set handle [open $attempt_log]
+    set text [read $handle]
+    close $handle
   }
   if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
     error "eco: detailed route stopped: $message"
   }
-  release_around $pin_name
+  exec openroad -python -exit flow/common/eco_release.py $build/5_3_eco_edited.odb $pin_name $release_reach \
+    >@ stdout 2>@ stderr
 }
-save_stage 5_3_eco.odb
-
-extract_corners $build/5_3_eco.spef {ss tt ff}
-utl::redirectFileAppendBegin $report
-puts "after, [dict size $touched] nets routed again"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-utl::redirectFileEnd
+file delete -force $build/5_3_eco_edited.odb

@@ -12,7 +12,45 @@
 source flow/common/eco_slew.tcl
 
 # 2. setup: stages slower than eco_setup_stage_delay on the worst paths
-proc eco_setup_paths {rounds path_count stage_delay} {
+# With vt_first, an LVT cell on such a path becomes SLVT before any cell is
+# sized up, as long as the SLVT share stays under slvt_share_limit.
+proc vt_twin_allowed {name} {
+  global dont_use slvt_share_limit
+  foreach pattern $dont_use {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  if {[[ord::get_db] findMaster $name] eq "NULL" || ![llength [get_lib_cells -quiet */$name]]} {
+    return 0
+  }
+  global slvt_count core_count
+  return [expr {double($slvt_count + 1) / $core_count <= $slvt_share_limit}]
+}
+
+# share of standard cells (taps, fill and blocks aside) that are SLVT, and
+# their count
+proc slvt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list [expr {$total ? double($slvt) / $total : 0.0}] $slvt $total]
+}
+
+set vt_swaps 0
+proc eco_setup_paths {rounds path_count stage_delay {vt_first 0}} {
+  global vt_swaps slvt_count core_count
+  lassign [slvt_share] share slvt_count core_count
+  puts [format "SLVT share before the setup edits: %.2f%% (%d of %d cells)" [expr {100 * $share}] $slvt_count $core_count]
   set sized 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count $path_count \
@@ -51,11 +89,22 @@ proc eco_setup_paths {rounds path_count stage_delay} {
       set master_name [[$inst getMaster] getName]
       set drive [drive_strength $master_name]
       set choice ""
-      foreach variant [drive_variants $master_name] {
-        lassign $variant variant_name variant_drive
-        if {$variant_drive > $drive} {
-          set choice $variant_name
-          break
+      # An LVT cell first becomes its SLVT twin, which has the same
+      # footprint and pins, so its wires stay; only a cell that is already
+      # SLVT is sized up.
+      if {$vt_first && [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin] &&
+          [vt_twin_allowed $twin]} {
+        set choice $twin
+        incr vt_swaps
+        incr slvt_count
+      }
+      if {$choice eq ""} {
+        foreach variant [drive_variants $master_name] {
+          lassign $variant variant_name variant_drive
+          if {$variant_drive > $drive} {
+            set choice $variant_name
+            break
+          }
         }
       }
       if {$choice ne ""} {

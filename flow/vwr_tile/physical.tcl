@@ -122,14 +122,20 @@ set slew_buffer BUFx12f_ASAP7_75t_L
 # kept as the router left it.
 set eco_reroute_markers 0
 
-# Edits on the routed database (eco_fix, flow/common/eco_fix.tcl) are left
-# out too. On the fifth pass's tile they made 97 cell swaps and added 5 slew
-# and 44 hold buffers, which took the extracted slack from -120.3 to -14.1 ps
-# (setup, SS) and from -15.0 to +1.8 ps (hold, FF); but the router stopped
-# on a flop's D pin without an access point (DRT-1231), the 195 nets around
-# it were released, and after five passes 961 markers were left, 480 of them
-# shorts. The settings below are those of that run.
-set eco_fix 0
+# Edits on the routed database (eco_fix, flow/common/eco_fix.tcl). On the
+# fifth pass's tile a first trial made 97 cell swaps, all to larger drives,
+# and added 5 slew and 44 hold buffers, which took the extracted slack from
+# -120.3 to -14.1 ps (setup, SS) and from -15.0 to +1.8 ps (hold, FF); but
+# the router stopped on a flop's D pin without an access point (DRT-1231),
+# the 195 nets around it were released, and the second route in the same
+# session left 961 markers, 480 of them shorts. The stage now turns LVT
+# cells on the slow paths into their SLVT twins first, which keep their
+# wires, frees the sized cells to move off their neighbours, releases only
+# the cells within 0.5 um of a pin without access, and routes each attempt
+# in a new session.
+set eco_fix 1
+set eco_setup_vt_first 1
+set eco_release_reach 0.5
 set eco_setup_rounds 4
 set eco_setup_path_count 200
 set eco_setup_stage_delay 35
