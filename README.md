@@ -18,12 +18,16 @@ clamps.
 Nothing is signed off. The figures come from the runs named in the last
 column:
 
-- **Fifth pass, tile**: `make tile-gds` on the tile of commit `93c9f1c`
-  (its ECO stage as in `d4c0678`, which keeps the router's database), then
+- **Seventh pass, tile**: the fifth pass's routed tile (`make tile-gds`
+  on the tile of commit `93c9f1c`, `runs/fifth_pass.rst`) through the ECO
+  stage of `e83fd44` (`make tile-gds`), then
   `signoff run signoff/vwr_tile.toml -j 4`, every check in `func` and
-  `shift` at SS, TT and FF, and the own tile checks (`runs/fifth_pass.rst`).
-  The same commit's tile placed differently from the third pass's, which
-  had met timing (`runs/third_pass.rst`).
+  `shift` at SS, TT and FF, `make tile-check` and `make scan-sim-tile`
+  (`runs/seventh_pass.rst`).
+- **Fifth pass, tile**: the same tile before the ECO stage, with the own
+  IR maps (`runs/fifth_pass.rst`). The same commit's tile placed
+  differently from the third pass's, which had met timing
+  (`runs/third_pass.rst`).
 - **Sixth pass, top**: the fifth pass's top (placed with the files of
   `93c9f1c` against the views of the tile's tree stage, its tree and global
   route with those of `55f633d` against the routed tile's views,
@@ -58,11 +62,11 @@ it.
 | tile setup at placement | within 47 ps of 941 ps | -4.7 ps, hold +1.2 ps | fifth pass, tile |
 | tile after the clock tree | setup and hold met | setup -14.0 ps (TNS -342 ps), hold +5.0 ps at FF | fifth pass, tile |
 | tile global route | no overflow | 0 overflow after 8 extra iterations, setup -117.9 ps, hold -15.7 ps | fifth pass, tile |
-| tile detailed route | no marker | 24 markers after five passes (24,882 after the first), 1 h 31 min, 5 of them shorts; routing the markers' nets again left 128 and was dropped | fifth pass, tile |
-| tile timing, routed and extracted | setup and hold met at every corner | setup -106.0 ps at SS (118 of 25,281 endpoints in func, through the configuration decoder), hold -15.0 ps at FF on scan shift paths, by sign-off (-120.3 and -15.0 ps in the flow's own extracted timing); the third pass's tile met both (+1.0, +2.0 ps) | fifth pass, tile |
+| tile detailed route | no marker | 24 markers after five passes (24,882 after the first), 1 h 31 min, 5 of them shorts (fifth pass); 13 after the ECO stage's route, 4 of them shorts, two VDD to a signal net from the first route and two on one pair of nets from the ECO route (seventh pass) | fifth and seventh passes, tile |
+| tile timing, routed and extracted | setup and hold met at every corner | after the ECO stage, by sign-off: setup -5.4 ps at SS (8 endpoints, `phy_tx_ready` into the tx register), output setup -8.8 ps (`xbar_in_credit_valid`), hold -5.8 ps at FF (47 endpoints, `phy_rx_data` into the rx register); the flow's own extracted timing -20.6 ps and +2.3 ps. Before the stage: -106.0 ps and -15.0 ps by sign-off | seventh pass, tile |
 | tile cells | about 27,000 | 39,532 synthesized, 42,851 placed at W = 4, 46,902 routed with taps | fifth pass, tile, `runs/window_depth.rst` |
 | tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 55% placed, 59.8% routed | fifth pass, `make tile-check` |
-| SLVT share | at most 32% at each level | tile 1.3% routed; top 1.6% placed | fifth pass, `make tile-check` and the top's placement report |
+| SLVT share | at most 32% at each level | tile 1.4% after the ECO stage; top 1.6% placed (fifth pass) | seventh pass, `make tile-check`, and the top's placement report |
 | top setup at placement | within 47 ps of 941 ps | -93.8 ps (TNS -40.8 ns) at a PHY output of tile 7; crossbar data -76.0, grant paths -51.3 and -83.9, tile into the order comparators -71.8 ps (listed open) | fourth pass, top |
 | top after the clock tree | setup and hold met | fourth pass: setup -147.9 ps (TNS -207.3 ns), hold -9.9 ps after 7,798 hold buffers, register clocks from 414 to 840 ps at SS; fifth pass, tiles hung on the tree: every tile pin within 22 ps of its aim, spine registers 698 to 744 ps (10th to 90th percentile), setup -152.8 ps (TNS -196.9 ns), hold +1.9 ps after 8,899 hold buffers | fourth and fifth passes, top |
 | top global route | no overflow | fourth pass: 604 after 20 extra iterations, all vertical, on four nets that cross a south tile; fifth pass: 906 after 10, 900 of it over the south tiles on six such nets, whose guides the stage then moved to M7 (no guide left inside a tile on M1 to M6) | fourth and fifth passes, top |
