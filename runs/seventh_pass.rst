@@ -238,3 +238,93 @@ alone, outside the main line, and neither is in this pass's layout:
 
 The second version is the one to lay out next, with the FIFO depth
 settled by those runs.
+
+Top detailed route
+------------------
+
+``make top-route`` from this pass's global route, 10 threads, 00:05 to
+02:22 UTC, beside the tile's ECO stage and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers
+     - time
+   * - first
+     - 27,086
+     - 47 min (peak 21.8 GB)
+   * - second
+     - 6,325
+     - 58 min (peak 23.1 GB)
+   * - third
+     - 5,483
+     - 17 min
+   * - fourth
+     - 282
+     - 12 min
+   * - fifth
+     - 14
+     - 3 min
+   * - total
+     -
+     - 2 h 16 min
+
+The 14 markers are 6 end-of-line keep-out, 4 metal spacing, 3 shorts and
+1 end-of-line spacing. The shorts join signal nets in the spine's column
+3 (on M2 and M3, x 563 to 610 um, y 109 to 170 um); none lies over a
+south tile. The sixth pass's route had left 32 markers, 4 of them shorts.
+
+Top after routing
+-----------------
+
+The ECO stage of the top only reports (``eco_repair 0``); the finish stage
+adds fill and writes the netlist, DEF, SPEF and database, and the GDS
+merges the tile of ``e83fd44`` (``make top-gds``, 02:35 to 02:46 UTC).
+
+.. image:: top_seventh_routed.png
+
+The routed top, M5 and M6, drawn as in the sixth pass (``klayout -zz -r
+scripts/layout_picture.py -rd layout=build/vwr_top/final.def -rd
+picture=runs/top_seventh_routed.png -rd size=1200x450``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, extracted
+     - sixth pass
+     - this pass
+   * - flow's own timing, setup at SS
+     - -263.5 ps (TNS -241.5 ns)
+     - -375.1 ps (TNS -376.0 ns)
+   * - flow's own timing, hold at FF
+     - -44.0 ps
+     - -54.7 ps
+   * - flat timing, func at SS, setup / hold
+     - -340.1 / -94.6 ps
+     - -375.1 / -38.1 ps
+   * - flat timing, func_iso at SS, setup / hold
+     - -285.3 / -94.6 ps
+     - -375.1 / -39.6 ps
+
+Flat timing and the top's own timing through the views now give the same
+worst setup slack; in the sixth pass flat timing read 77 ps worse, the
+views' error found above. The worst path runs from the credit counters of
+input 7 (``u_allocator.port[7].source[4].count[2]``) through column 3's
+grant and a BUFx24 into 59 loads to input 3's data select, with the
+launching register clocked about 80 ps after the tree's median. The worst
+hold in flat timing is inside tile 0 (``u_tx.tx_data[127]``, -38.1 ps),
+then on a scan input of the spine (``u_input_6.head_key[5]``, -36.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check on the routed top
+     - outcome
+   * - ``make xsim-iso XSIM_NETLIST=build/vwr_top/final.v``
+     - pass: 1,256 clamp outputs defined with the south tiles' outputs
+       unknown, 16 frames on each north port (the sixth pass's top failed
+       on four hold buffers ahead of a clamp)
+   * - flat timing, ``scripts/flat/flat_timing.tcl`` as ``make
+       flat-timing`` runs it, func and func_iso at SS, func at FF
+     - see above and below

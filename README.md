@@ -226,59 +226,59 @@ the third pass were:
   to -14.1 ps and hold from -15.0 to +1.8 ps, but its reroute left 961
   markers, so the tile keeps the router's database and the setting is off.
 
+## Changed in the seventh pass
+
+- The tile's timing views read the extracted wires back before they are
+  written (`b6d3322`): the routed tile's register latency at SS is 250.8 ps
+  (median), not 179.3 ps, and its outputs come about 75 ps later. Flat
+  timing and the top's timing through the views now agree on the worst
+  setup slack (-375.1 ps on the seventh pass's top).
+- The ECO stage (`e83fd44`) turns LVT cells on slow paths into their SLVT
+  twins first, routes in sessions of its own and releases the wires near a
+  pin without access. On the fifth pass's tile it took sign-off's setup
+  from -106.0 to -5.4 ps and hold from -15.0 to -5.8 ps, and cleared the
+  slew misses; the tile's electrical and drc rows are removed.
+- The top was laid out anew (`runs/seventh_pass.rst`): isolation clamps'
+  inputs kept from repair, so `make xsim-iso` passes on the final netlist;
+  bumps landing on their M9 straps; `func_iso`'s case analysis ahead of the
+  port budgets; the scan enable's root net repeated along the spine; the
+  register tree behind a delay chain so that every tile pin is hung within
+  16.5 ps of its aim; slow clock sinks given copies of their drivers. Its
+  router left 14 markers, 3 of them shorts.
+- The equiv check holds the tiles' `scan_in` pins at 0 and passes on both
+  the sixth and the seventh pass's top; its `tool:` row is removed.
+- Stages depend on their sources' content through MD5 stamps (`bcd5612`),
+  so a checkout laid anew over a kept build folder reruns only what
+  changed.
+
 ## Open items
 
-- Top timing. Sign-off gives setup -263.5 ps at SS and hold -44.0 ps at FF
-  on the sixth pass's top, flat timing -340.1 ps and -73.3 ps. The worst
-  path runs from a tile's crossbar output through the link clamp and input
-  stage of its column, across the spine and through the eight-stage MAJ
-  chain of another column's order comparator: with the clocks balanced
-  within 42 ps it does not fit in one cycle at SS. The tiles are hung on
-  the tree by the latency that the routed tile's SS view gives (156 to
-  198 ps, median 179.3 ps), but on the paths read the tile's own routed
-  timing and flat timing clock its registers 246, 265 and 305 ps after the
-  pin, so the view's
-  latency, and the clock-to-output of its outputs, read about 70 to 85 ps
-  short; why the view's session gives less than the tile's own is not yet
-  found (`runs/sixth_pass.rst`).
-- Isolation: on the sixth pass's top the hold repair put buffers on four
-  of tile 7's crossbar outputs ahead of the link clamp, so `make xsim-iso`
-  fails on the final netlist. The nets from the south tiles' outputs to
-  their clamps need to be kept from repair (not yet done).
-- Top slew: 672 pins over the limit at SS, worst 2.627 ns at the inputs
-  of two scan enable tree buffers; clock slew 129.8 ps at TT on 29 register
-  clock pins, the worst at a PHY isolation copy.
-- Top constraints: in `func_iso` the PHY ports' budgets are not timed,
-  because `vwr_top_func_iso.sdc` sets the isolation registers' case
-  analysis after `at_mean_arrival` has picked the reference pin.
-- Top routing: 32 markers, 4 of them shorts between signal nets in the
-  spine; the top's ECO stage only reports.
-- Top IR by the own maps: VDD 2.686% against 2.1% along the south channel
-  on the sixth pass's top, at the workload's busy window (216 mW), where no
-  VDD bump lies over the south row; sign-off's ir, at the tiles' average
-  power, passes.
-- The sign-off failures of both levels, each a row in `signoff/pending`.
+- Top timing. On the seventh pass's routed top the worst setup paths are
+  register-to-register paths of the spine that one cycle does not hold:
+  the credit counters through a column's grant into the 59-load data
+  select of an input (-375.1 ps at SS), and a tile's output through the
+  input stage's cut-through across the spine into the order comparators.
+  An RTL change for the second is prepared and verified on the RTL alone
+  (registered key copies in every column, every word one cycle in the
+  input FIFO, latency 19 cycles; `runs/seventh_pass.rst`) but not yet
+  taken into the main line or laid out. The first needs its own change.
+- The tile's slack after the ECO stage (setup -5.4 ps, output setup
+  -8.8 ps, hold -5.8 ps at FF on the PHY ports), 13 router markers with 4
+  shorts (two VDD to a signal net), and clock slew 118.8 ps on 19 pins of
+  the pack context's gated branches. A second ECO run with margins stopped
+  for memory beside the top's route.
 - Sign-off's rtl check fails at both levels, because each flop holds the
   inverse of its RTL register; the mapping that stores true values passes
   the check but leaves the tile unroutable at its frozen outline
   (`runs/third_pass.rst`).
-- The routed repair is left out at both levels. OpenROAD's repair on the
-  routed database stopped (RSZ-0074) or crashed; the own driver sizing
-  (`flow/common/eco_slew.tcl`) left the third pass's tile at -71.8 ps with
-  two shorts; routing the markers' nets again left the fifth pass's tile
-  with 128 markers from 24; and the cell edits of `eco_fix` left it with
-  961 markers after the router stopped on a pin without an access point
-  (DRT-1231) and 195 nets around it were released. A narrower release was
-  started and stopped for memory before its route ended.
-- The fifth pass's tile misses setup by 106.0 ps at SS through its
-  configuration decoder and hold by 15.0 ps at FF on scan shift paths, has
-  4 shorts (two of them VDD to a signal net), 135 pins over the slew limit
-  at SS and clock slew of 119.5 ps at TT on 20 pins. The same commit's
-  tile of the third pass met timing and had one short: its placement was
-  not repeated exactly.
-- The top's global route ends with 906 overflow on M3 over the south
-  tiles, on the seven nets whose guides the stage then moves to M7; the
-  overflow is counted before the move.
+- Top IR by the own maps: VDD 2.686% against 2.1% along the south channel
+  on the sixth pass's top, where no VDD bump lies over the south row.
+- The top's global route ends with overflow on the nets that cross the
+  south tiles (1,058 in the seventh pass), counted before the stage moves
+  their guides to M7.
+- `make signoff` from a clean checkout has not run since the second pass
+  (see above).
+- Every miss of the sign-off runs is a row in `signoff/pending`.
 
 ## Layout of the repository
 
