@@ -247,37 +247,53 @@ if {[llength $tiles] > 0} {
 }
 
 # sources
-# At the top each bump pin of a net is one source, of the size of its pad.
+# At the top each bump pin of a net is a source. A pin that is a strap's
+# piece under a pad takes the pad's current along its whole length, so it
+# gives one source a strap width along it. The limit counts pins, taken from
+# the lowest row westward (three pins are one bump).
 # A tile is fed where the top's vias land on its M6 pins.
 proc write_bump_sources {net_name voltage limit path} {
   global block
-  set lines {}
+  set pins {}
   foreach bterm [[$block findNet $net_name] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M9"} {
-          continue
+        if {[[$box getTechLayer] getName] eq "M9"} {
+          lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $box]
         }
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set size [ord::dbu_to_microns [expr {min([$box getDX], [$box getDY])}]]
-        lappend lines [list $x $y $size]
       }
     }
   }
-  set lines [lsort -real -index 1 [lsort -real -index 0 $lines]]
+  set pins [lsort -integer -index 1 [lsort -integer -index 0 $pins]]
   if {$limit > 0} {
-    set lines [lrange $lines 0 [expr {$limit - 1}]]
+    set pins [lrange $pins 0 [expr {$limit - 1}]]
   }
-  if {[llength $lines] == 0} {
+  if {[llength $pins] == 0} {
     error "$net_name has no bump on M9"
+  }
+  set lines {}
+  foreach pin $pins {
+    set box [lindex $pin 2]
+    set width [expr {min([$box getDX], [$box getDY])}]
+    set size [ord::dbu_to_microns $width]
+    if {[$box getDY] >= [$box getDX]} {
+      set x [ord::dbu_to_microns [lindex $pin 0]]
+      for {set at [expr {[$box yMin] + $width / 2}]} {$at + $width / 2 <= [$box yMax]} {incr at $width} {
+        lappend lines [list $x [ord::dbu_to_microns $at] $size]
+      }
+    } else {
+      set y [ord::dbu_to_microns [lindex $pin 1]]
+      for {set at [expr {[$box xMin] + $width / 2}]} {$at + $width / 2 <= [$box xMax]} {incr at $width} {
+        lappend lines [list [ord::dbu_to_microns $at] $y $size]
+      }
+    }
   }
   set file [open $path w]
   foreach line $lines {
     puts $file [format "%.4f,%.4f,%.4f,%.3f" {*}$line $voltage]
   }
   close $file
-  return [llength $lines]
+  return [llength $pins]
 }
 
 # outlines of the hardened blocks for the maps
@@ -307,7 +323,7 @@ foreach net_name $nets {
   set sources $out_dir/sources_$net_name.csv
   if {$feed eq "bumps"} {
     set count [write_bump_sources $net_name $voltage $bump_limit $sources]
-    set fed "$count bumps"
+    set fed "$count bump pins"
   } else {
     set feed_file $out_dir/feed_$net_name.csv
     if {![file exists $feed_file]} {

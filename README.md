@@ -28,6 +28,11 @@ column:
   IR maps (`runs/fifth_pass.rst`). The same commit's tile placed
   differently from the third pass's, which had met timing
   (`runs/third_pass.rst`).
+- **Seventh pass, top**: the top laid out again from its scan stage with
+  the files of `4366e89` (scan to global route) and `e83fd44` (detailed
+  route to GDS), linked against the views of the seventh pass's tile,
+  then `signoff run signoff/vwr_top.toml` on it in parts, `make xsim-iso`,
+  flat timing and `make ir-top` (`runs/seventh_pass.rst`).
 - **Sixth pass, top**: the fifth pass's top (placed with the files of
   `93c9f1c` against the views of the tile's tree stage, its tree and global
   route with those of `55f633d` against the routed tile's views,
@@ -68,74 +73,72 @@ it.
 | tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 55% placed, 59.8% routed | fifth pass, `make tile-check` |
 | SLVT share | at most 32% at each level | tile 1.4% after the ECO stage; top 1.6% placed (fifth pass) | seventh pass, `make tile-check`, and the top's placement report |
 | top setup at placement | within 47 ps of 941 ps | -93.8 ps (TNS -40.8 ns) at a PHY output of tile 7; crossbar data -76.0, grant paths -51.3 and -83.9, tile into the order comparators -71.8 ps (listed open) | fourth pass, top |
-| top after the clock tree | setup and hold met | fourth pass: setup -147.9 ps (TNS -207.3 ns), hold -9.9 ps after 7,798 hold buffers, register clocks from 414 to 840 ps at SS; fifth pass, tiles hung on the tree: every tile pin within 22 ps of its aim, spine registers 698 to 744 ps (10th to 90th percentile), setup -152.8 ps (TNS -196.9 ns), hold +1.9 ps after 8,899 hold buffers | fourth and fifth passes, top |
-| top global route | no overflow | fourth pass: 604 after 20 extra iterations, all vertical, on four nets that cross a south tile; fifth pass: 906 after 10, 900 of it over the south tiles on six such nets, whose guides the stage then moved to M7 (no guide left inside a tile on M1 to M6) | fourth and fifth passes, top |
-| top detailed route | no marker | 32 markers after five passes (27,954 after the first), 2 h 18 min on 10 threads; 4 shorts, all between signal nets in the spine, none over the south tiles (the fourth pass had 65 markers, 30 of its 36 shorts on two nets across the south tiles' supply pins) | sixth pass, top |
-| top timing, routed and extracted | setup and hold met | setup -263.5 ps (TNS -241.5 ns) at SS and hold -44.0 ps at FF in the flow's own extracted timing and in sign-off's func sessions | sixth pass, top |
+| top after the clock tree | setup and hold met | seventh pass, with the corrected tile latency: register tree behind a 4-buffer delay chain (median 118 ps later), every tile pin within 16.5 ps of its aim, setup -294.5 ps, hold -20.3 ps after 9,259 hold buffers; fifth pass: setup -152.8 ps, hold +1.9 ps after 8,899 | seventh and fifth passes, top |
+| top global route | no overflow | 1,058 overflow, all on the 8 nets that cross the south tiles, whose guides the stage then moves to M7 (fifth pass: 906) | seventh pass, top |
+| top detailed route | no marker | 14 markers after five passes (27,086 after the first), 2 h 16 min on 10 threads; 3 shorts, all between signal nets in the spine, none over the south tiles (sixth pass: 32 markers, 4 shorts) | seventh pass, top |
+| top timing, routed and extracted | setup and hold met | setup -375.1 ps at SS (2,547 endpoints) and hold -54.7 ps at FF by sign-off, the same worst setup in flat timing; through the corrected tile views, which read each tile output about 75 ps later than the sixth pass's (-263.5 ps and -44.0 ps then) | seventh pass, top |
 | top cells of its own | about 17,000 | 56,723 placed, 67,468 routed without taps (7,428 flops, 8,899 hold buffers) | fifth and sixth passes, top |
 | top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
-| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the routed tile (fifth pass); 32 of 32 on the routed top with the routed tile's netlist (sixth pass) | `make scan-sim-tile scan-sim-top` |
+| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the tile after its ECO stage (seventh pass); 32 of 32 on the sixth pass's routed top (not run on the seventh pass's) | `make scan-sim-tile scan-sim-top` |
 | reset, four-state | no control output unknown after reset | none unknown, 8 ports, on the RTL of `d1a1901` and in the CI run | `make xsim-reset` |
-| isolation | no unknown past a clamp with the south row unknown | fails on the sixth pass's routed top: 4 of tile 7's crossbar outputs (`south_out_data[405]` to `[408]`) drive hold buffers that the flow's hold repair put ahead of the link clamp, so an always-on buffer reads the switched tile; the clamps' outputs are defined. The fourth pass's routed top passed (1,251 clamp outputs defined, north ports pass 16 frames each) | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
+| isolation | no unknown past a clamp with the south row unknown | pass on the seventh pass's routed top: 1,256 clamp outputs defined, north ports pass 16 frames each; the clamps' inputs are kept from repair (the sixth pass's top failed on four hold buffers ahead of a clamp) | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
 | static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed (fifth pass): sign-off's ir passes; the own maps give VDD 0.307% (miss) and VSS 0.267% at 21.6 mW, with feed points from the fifth pass's top grid; top, routed (sixth pass): sign-off's ir passes with VDD 1.64%, VDD_SW 0.79%, VSS 0.81% (each tile at its sign-off power, 8.69 mW); the own maps, with each tile at its busy window's 21.59 mW (216 mW in all), give VDD 2.686% (miss, along the south channel), VDD_SW 1.714%, VSS 1.486% | `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `make ir-tile ir-top` |
 
 ## Sign-off
 
-`signoff run signoff/vwr_tile.toml -j 4` ran on the fifth pass's routed
-tile, every check in `func` and `shift` at SS, TT and FF
-(`build/signoff/vwr_tile`, `runs/fifth_pass.rst`). Its verdict was SIGNOFF
-FAIL: slack and drc failed with no pending row, and ir passed under the
-third pass's row; `signoff/pending` now holds this run's figures.
-`signoff run signoff/vwr_top.toml` ran on the sixth pass's routed top in
-six parts, each with its own `--out` (`build/signoff/top_*`,
-`runs/sixth_pass.rst`): the functional checks, the logic and layout checks,
-the timing checks, `lvs`, `drc`, and the project's checks with the bench.
+`signoff run signoff/vwr_tile.toml -j 4` ran on the tile after its ECO
+stage (the files of `e83fd44`), every check in `func` and `shift` at SS,
+TT and FF (`build/signoff/vwr_tile`, `runs/seventh_pass.rst`). Its verdict
+was SIGNOFF FAIL only because electrical and drc passed under pending
+rows, which are now removed. `signoff run signoff/vwr_top.toml` ran on the
+seventh pass's routed top in parts, each with its own `--out`
+(`build/signoff/top7_*`): the logic checks, the timing checks, `lvs` with
+`macros`, and `drc`. The checks not run on this top give the sixth pass's
+outcome (`runs/sixth_pass.rst`), marked so.
 
-| check | tile (fifth pass) | top (sixth pass) |
+| check | tile (seventh pass) | top (seventh pass) |
 |---|---|---|
-| lock, design, bench, coverage | pass | pass |
-| mutants | pass: 28 of 30, 19 of 20 in control (survivors 12, 26, 91) | pass: 29 of 30, 17 of 20 (survivors 4, 97, 106, 108) |
-| size, structure, crossings, placement, grid | pass | pass |
-| gatesim | pass (22 of 22) | not finished: still running when the work was handed in |
-| equiv | pass | open: 32 tile `scan_in` pins, stitched by the flow, differ from the synthesized netlist; `[[inserted]]` takes only ports of the top (a `tool:` row, tried again with signoff 1.6d) |
-| rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
-| lvs | open: 4 shorts, two of them VDD to a signal net on M3 | open: 4 shorts, the router's four between signal nets in the spine; none to a supply, none over the south tiles |
-| routing | open: the router's 24 markers, 5 of them shorts | not finished: still running when the work was handed in (the router left 32 markers, 4 of them shorts) |
-| drc | fail (now a pending row): 2 M4.S.1 markers at the router's VSS spacing marker, in the 36 windows that the deck ran on | fail (now a pending row): 34 M9.W.5 markers (M9 at most 2 um wide) at the 16 um bump landings, in the 435 windows that the deck ran on |
-| slack | fail (now a pending row): setup -106.0 ps at SS in func (the configuration decoder), output setup -8.4 ps, hold -15.0 ps at FF on scan shift paths | open: setup -263.5 ps at SS in func (1,924 endpoints), -241.7 ps in func_iso, output setup -122.7 ps; hold -44.0 ps at FF, -36.9 ps at SS |
-| electrical | open: 135 pins over the slew limit at SS, worst 432 ps after the configuration decoder | open: 672 pins over the slew limit at SS, 356 at TT, 323 at FF; worst 2.627 ns at two scan enable tree buffers |
-| clocks | open: clock slew 119.5 ps at TT, 20 register clock pins over 60 ps | fail (now a pending row): clock slew 129.8 ps at TT on a PHY isolation copy, 29 of 7,428 register clock pins over 60 ps |
-| power | pass: 8.69 mW at TT | pass |
-| ir | pass (the third pass's pending row is removed) | pass: VDD 1.64%, VDD_SW 0.79%, VSS 0.81% (the fourth pass's pending row is removed) |
+| lock, design | pass | pass |
+| bench, coverage | pass (14 of 14) | sixth pass: pass (16 of 16) |
+| mutants | pass: 28 of 30, 19 of 20 in control (survivors 12, 26, 91) | sixth pass: pass, 29 of 30, 17 of 20 (survivors 4, 97, 106, 108) |
+| size, structure, placement, grid | pass | pass |
+| crossings | pass | sixth pass: pass |
+| equiv | pass | pass (6 of 6), with the tiles' `scan_in` pins held at 0 |
+| gatesim | pass (22 of 22) | not run (the sixth pass's did not finish) |
+| rtl | open: every flop holds the inverse of its RTL register (see Open items) | sixth pass: open, the same cause |
+| lvs | open: 2 shorts, VDD to two signal nets on M3, and one pair of signal nets from the ECO route | open: the router's 3 shorts between signal nets in column 3 of the spine; none to a supply, none over the south tiles |
+| routing | open: 13 markers, 4 of them shorts | not run (the router left 14 markers, 3 of them shorts) |
+| drc | pass (its pending row is removed) | see `runs/seventh_pass.rst` |
+| slack | open: setup -5.4 ps at SS (`phy_tx_ready` into the tx register), output setup -8.8 ps, hold -5.8 ps at FF on the PHY inputs | open: setup -375.1 ps at SS, -136.9 ps at TT, -17.8 ps at FF in func and func_iso; output setup -74.5 ps; hold -54.7 ps at FF |
+| electrical | pass (its pending row is removed) | open: 937 pins over the slew limit at SS, worst 0.909 ns in the allocator; one pin 0.07 fF over the capacitance limit at FF |
+| clocks | open: clock slew 118.8 ps at TT, 19 register clock pins over 60 ps | see `runs/seventh_pass.rst` |
+| power | pass: 8.69 mW at TT | sixth pass: pass |
+| ir | pass | sixth pass: pass, VDD 1.64%, VDD_SW 0.79%, VSS 0.81% |
 | corners, parasitics | pass | pass |
-| sdc | pass | fail (now a pending row): in `func_iso` the PHY ports' budgets are not timed, since `at_mean_arrival` picks its reference pin before the isolation registers' case analysis is set |
-| constrained, exceptions | pass | pass |
-| macros | not applicable | fail (now a pending row): the top was laid out with the tree-stage tile abstract, whose implant-layer obstructions differ from the routed tile's |
-| levels | not applicable | fail (now a pending row): the tile's own sign-off fails |
-| goals | not applicable | pass |
-| faults | not applicable | not applicable (none listed) |
+| sdc, constrained, exceptions | pass | see `runs/seventh_pass.rst` |
+| macros | not applicable | pass (its pending row is removed) |
+| levels | not applicable | sixth pass: fail, the tile's own sign-off fails |
+| goals | not applicable | sixth pass: pass |
 | record | open: no `runs/signoff.csv` row yet | open: the same |
-| frozen, antenna, rebuilt | not applicable (nothing frozen, no antenna rules, nothing listed) | not applicable |
+| frozen, antenna, rebuilt, faults | not applicable (nothing frozen or listed, no antenna rules) | not applicable |
 
 Every open check is a row in `signoff/pending` with its figure and cause.
-The own maps of the fifth pass's routed tile (`make ir-tile`, 21.6 mW over
-the workload's busy cycles, feed points from the fifth pass's top grid)
-give 0.307% on VDD, a miss, and 0.267% on VSS against 0.3%; those of the
-sixth pass's top (`make ir-top`) give VDD 2.686%, a miss, VDD_SW 1.714%
-and VSS 1.486% against 2.1%. Flat timing of the sixth
-pass's routed top (`scripts/flat/flat_timing.tcl` with the arguments that
-`make flat-timing` gives it, one session a corner, each tile copy with its
-own wires) gives in `func` setup -340.1 ps and hold -94.6 ps at SS, setup
--55.5 ps and hold -82.3 ps at TT, setup +37.9 ps and hold -73.3 ps at FF;
-in `func_iso` at SS setup -285.3 ps and hold -94.6 ps; `func_iso` at TT and FF was not run. Flat timing is 77 ps worse in setup at SS and 29 to 58 ps worse
-in hold than sign-off's timing through the tile's views. In the tile's own
-routed timing at SS the registers of its worst path are clocked 246 and
-305 ps after its clock pin, and in flat timing tile 7's crossbar output
-register 265 ps after its pin, while the latency written beside the routed
-tile's SS view gives 156 to 198 ps (see Open items).
+The own maps of the tile (`make ir-tile`, 21.6 mW over the workload's busy
+cycles, fed where the seventh pass's top reaches its pins) give 0.307% on
+VDD, a miss, and 0.267% on VSS against 0.3%. Flat timing of the seventh
+pass's routed top (`scripts/flat/flat_timing.tcl` as `make flat-timing`
+runs it, each tile copy with its own wires) gives in `func` setup -375.1
+ps and hold -38.1 ps at SS, setup -17.8 ps and hold -54.7 ps at FF, and in
+`func_iso` at SS setup -375.1 ps and hold -39.6 ps; TT and `func_iso` at
+FF were not run. With the corrected views, flat timing and the top's timing
+through the views give the same worst setup slack.
 
 ## make signoff
+
+Since `bcd5612` a stage runs again only when the content of its sources
+changes, so a release run can go on in a later session over a kept build
+folder; it has not yet been run that way.
 
 The last `make signoff` is the release run of the second pass, in a clean
 clone of `9e1e304` (17:52 to 20:42 UTC on 2026-12-20). The third to fifth
