@@ -91,7 +91,9 @@ Bench runs are named by their ``+test`` argument.
        (``runs/fourth_pass.rst``). On the sixth pass's routed top, timed in
        ``func`` by sign-off, that copy misses by 122.7 ps at SS, 48.7 ps at
        TT and 8.4 ps at FF into ``phy7_tx_data`` (257 of 1,040 outputs at
-       SS; ``runs/sixth_pass.rst``). Open.
+       SS; ``runs/sixth_pass.rst``). On the seventh pass's routed top it
+       misses by 74.5 ps at SS (136 of 1,040 outputs;
+       ``runs/seventh_pass.rst``). Open.
 
    * - R9
      - A slot-table write reached tile 0 at word 4 of a cycle, so a frame ended
@@ -126,7 +128,11 @@ Bench runs are named by their ``+test`` argument.
        top sign-off gives setup -263.5 ps at SS, on a path from a tile's
        crossbar output through its column's clamp and input stage into
        another column's order comparator, with the clocks within 42 ps
-       (``runs/sixth_pass.rst``). The finding stays open.
+       (``runs/sixth_pass.rst``). On the seventh pass's routed top, timed
+       through tile views that now carry the tile's extracted wires, sign-off
+       gives setup -375.1 ps at SS on a grant path, from the credit counters
+       of input 7 through column 3's grant into input 3's 59-load data
+       select (``runs/seventh_pass.rst``). The finding stays open.
    * - R11
      - The tile outline was sized with plain flops and would have started at
        58.9% utilization.
@@ -161,8 +167,12 @@ Bench runs are named by their ``+test`` argument.
        1.64%, VDD_SW 0.79% and VSS 0.81% and passes, with each tile at
        its average power; the own maps, each tile at its busy window's
        21.59 mW, give VDD 2.686%, VDD_SW 1.714% and VSS 1.486%
-       (``runs/sixth_pass.rst``). The finding stays open for the VDD miss
-       along the south channel and the tile's 0.307%.
+       (``runs/sixth_pass.rst``). The seventh pass lands each bump on its
+       three M9 straps instead of a 16 um M9 square; its tile, after the
+       ECO stage, gives 0.307% and 0.267% by the own maps, fed where the
+       seventh pass's top reaches it (``runs/seventh_pass.rst``). The
+       finding stays open for the VDD miss along the south channel and the
+       tile's 0.307%.
    * - R13
      - The cell budget counted one cell for each Benes switch.
      - minor
