@@ -328,3 +328,17 @@ then on a scan input of the spine (``u_input_6.head_key[5]``, -36.6 ps).
    * - flat timing, ``scripts/flat/flat_timing.tcl`` as ``make
        flat-timing`` runs it, func and func_iso at SS, func at FF
      - see above and below
+   * - ``make ir-top`` (own maps, each tile at its busy window's 21.60 mW)
+     - fail: VDD 3.371% (131 mW, 63 bump pins), VDD_SW 1.671% (86.4 mW),
+       VSS 1.529% (217 mW) against 2.1%; VDD worst along the south channel,
+       as in the sixth pass (2.686%, 1.714%, 1.486%)
+   * - ``make ir-tile`` (21.60 mW, fed at the 320 vias where this top
+       reaches tile 0)
+     - fail: VDD 0.307%, VSS 0.267% against 0.3%, as in the fifth pass
+
+The own maps now take each bump pin, a strap's piece under the pad, as a
+line of 1.6 um sources along it (``scripts/ir/ir.tcl``); a first run that
+took only each pin's centre gave VDD 3.529%, VDD_SW 2.243% and VSS
+1.814%. The VDD drop grew along the south channel, which no VDD bump
+reaches; why it grew from the sixth pass's top is not yet analysed.
+Sign-off's ir check was not run on this top.

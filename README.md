@@ -83,7 +83,7 @@ it.
 | scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the tile after its ECO stage (seventh pass); 32 of 32 on the sixth pass's routed top (not run on the seventh pass's) | `make scan-sim-tile scan-sim-top` |
 | reset, four-state | no control output unknown after reset | none unknown, 8 ports, on the RTL of `d1a1901` and in the CI run | `make xsim-reset` |
 | isolation | no unknown past a clamp with the south row unknown | pass on the seventh pass's routed top: 1,256 clamp outputs defined, north ports pass 16 frames each; the clamps' inputs are kept from repair (the sixth pass's top failed on four hold buffers ahead of a clamp) | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
-| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, routed (fifth pass): sign-off's ir passes; the own maps give VDD 0.307% (miss) and VSS 0.267% at 21.6 mW, with feed points from the fifth pass's top grid; top, routed (sixth pass): sign-off's ir passes with VDD 1.64%, VDD_SW 0.79%, VSS 0.81% (each tile at its sign-off power, 8.69 mW); the own maps, with each tile at its busy window's 21.59 mW (216 mW in all), give VDD 2.686% (miss, along the south channel), VDD_SW 1.714%, VSS 1.486% | `runs/sixth_pass.rst`, `runs/fifth_pass.rst`, `runs/fourth_pass.rst`, `make ir-tile ir-top` |
+| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile (seventh pass, fed where the seventh pass's top reaches it): sign-off's ir passes; the own maps give VDD 0.307% (miss) and VSS 0.267% at 21.6 mW; top, routed (seventh pass, bumps landing on their M9 straps): the own maps, each tile at its busy window's 21.6 mW, give VDD 3.371% (miss, along the south channel), VDD_SW 1.671%, VSS 1.529%; sign-off's ir on the sixth pass's top passed (VDD 1.64%, VDD_SW 0.79%, VSS 0.81%) and was not run on the seventh's | `runs/seventh_pass.rst`, `runs/sixth_pass.rst`, `make ir-tile ir-top` |
 
 ## Sign-off
 
@@ -274,8 +274,9 @@ the third pass were:
   inverse of its RTL register; the mapping that stores true values passes
   the check but leaves the tile unroutable at its frozen outline
   (`runs/third_pass.rst`).
-- Top IR by the own maps: VDD 2.686% against 2.1% along the south channel
-  on the sixth pass's top, where no VDD bump lies over the south row.
+- Top IR by the own maps: VDD 3.371% against 2.1% along the south channel
+  on the seventh pass's top (2.686% on the sixth's), where no VDD bump lies
+  over the south row; why it grew is not yet analysed.
 - The top's global route ends with overflow on the nets that cross the
   south tiles (1,058 in the seventh pass), counted before the stage moves
   their guides to M7.
