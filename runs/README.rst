@@ -272,3 +272,25 @@ single runs are in this folder.
      -
      -
      - ``sixth_pass.rst``
+   * - seventh pass, ECO stage of ``e83fd44``
+     - tile
+     - routed tile of the fifth pass, SLVT twins, sized cells, slew and hold buffers, routed again in a new session
+     - -5.4 (sign-off, func SS; -20.6 in the flow's extraction)
+     - -473
+     - -5.8 (sign-off, FF; +2.3 in the flow's)
+     -
+     - 13 markers (4 shorts); 2 shorts in sign-off's lvs
+     -
+     -
+     - ``seventh_pass.rst``
+   * - seventh pass, top of ``4366e89`` routed with ``e83fd44``
+     - top
+     - scan to GDS against the corrected tile views
+     - -375.1 (sign-off and flat timing, func SS)
+     - -375,968
+     - -54.7 (sign-off, FF)
+     - 1,058 on the 8 nets across the south tiles, guides moved to M7
+     - 14 markers after five passes (3 shorts, all in the spine); 3 shorts in sign-off's lvs
+     -
+     - 126,258
+     - ``seventh_pass.rst``

@@ -336,9 +336,49 @@ then on a scan input of the spine (``u_input_6.head_key[5]``, -36.6 ps).
        reaches tile 0)
      - fail: VDD 0.307%, VSS 0.267% against 0.3%, as in the fifth pass
 
+``make ir-bad`` fails on the top fed from a single bump (its three strap
+pins, VDD 59.9%), as it must.
+
 The own maps now take each bump pin, a strap's piece under the pad, as a
 line of 1.6 um sources along it (``scripts/ir/ir.tcl``); a first run that
 took only each pin's centre gave VDD 3.529%, VDD_SW 2.243% and VSS
 1.814%. The VDD drop grew along the south channel, which no VDD bump
 reaches; why it grew from the sixth pass's top is not yet analysed.
 Sign-off's ir check was not run on this top.
+
+Top sign-off
+------------
+
+``signoff run signoff/vwr_top.toml`` on this pass's routed top in parts,
+each with its own ``--out``, from 02:42 UTC: the logic checks
+(``top7_logic``), the timing checks (``top7_timing``), ``lvs`` with
+``macros`` (``top7_lvs``) and ``drc`` (``top7_drc``).
+
+.. code-block:: text
+
+   pass  lock, design, size, equiv (6 of 6, with u_tile_*/scan_in* held at
+         0), structure, placement, grid, corners, parasitics, macros
+   open  slack       setup -375.1 ps at SS in func (2,547 of 17,456
+                     endpoints), -136.9 ps at TT, -17.8 ps at FF, the same
+                     in func_iso; output setup -74.5 ps (column 3's PHY
+                     isolation copy to phy7_tx_data, 136 outputs); hold
+                     -54.7 ps at FF (1,289 endpoints), -48.9 ps at TT,
+                     -36.6 ps at SS, on scan inputs of the spine
+   open  electrical  937 pins over the slew limit at SS, 557 at TT, 588 at
+                     FF, worst 0.909 ns at u_allocator.n2523/A; one pin
+                     0.07 fF over the capacitance limit at FF
+   open  lvs         the router's 3 shorts between signal nets of column 3
+
+``macros`` passes, so its pending row is removed: the abstract that the
+top was laid out with and the one sign-off reads are the same. The scan
+enable tree no longer appears among the slew misses (2.627 ns at its far
+trunk buffers in the sixth pass).
+
+Not finished when the work was handed in: the timing part's ``clocks``,
+``sdc``, ``constrained`` and ``exceptions`` (func_iso sessions still
+running after 1 h 30 min), and ``drc``, which had finished 183 of its
+windows. None of those 183 windows holds an M9.W.5 marker; in the sixth
+pass's run 57 of the same windows held the markers of the 16 um M9 bump
+squares. Not run on this top: bench, coverage, mutants, gatesim, rtl,
+crossings, routing, power, ir, levels, goals, record, the scan shift
+simulation, and flat timing at TT and ``func_iso`` at FF.

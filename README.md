@@ -109,14 +109,14 @@ outcome (`runs/sixth_pass.rst`), marked so.
 | rtl | open: every flop holds the inverse of its RTL register (see Open items) | sixth pass: open, the same cause |
 | lvs | open: 2 shorts, VDD to two signal nets on M3, and one pair of signal nets from the ECO route | open: the router's 3 shorts between signal nets in column 3 of the spine; none to a supply, none over the south tiles |
 | routing | open: 13 markers, 4 of them shorts | not run (the router left 14 markers, 3 of them shorts) |
-| drc | pass (its pending row is removed) | see `runs/seventh_pass.rst` |
+| drc | pass (its pending row is removed) | not finished: 183 of its windows done, none with an M9.W.5 marker, where the sixth pass's run had them in 57 of the same windows at the 16 um M9 bump squares |
 | slack | open: setup -5.4 ps at SS (`phy_tx_ready` into the tx register), output setup -8.8 ps, hold -5.8 ps at FF on the PHY inputs | open: setup -375.1 ps at SS, -136.9 ps at TT, -17.8 ps at FF in func and func_iso; output setup -74.5 ps; hold -54.7 ps at FF |
 | electrical | pass (its pending row is removed) | open: 937 pins over the slew limit at SS, worst 0.909 ns in the allocator; one pin 0.07 fF over the capacitance limit at FF |
-| clocks | open: clock slew 118.8 ps at TT, 19 register clock pins over 60 ps | see `runs/seventh_pass.rst` |
+| clocks | open: clock slew 118.8 ps at TT, 19 register clock pins over 60 ps | not finished (sixth pass: clock slew 129.8 ps at TT on 29 pins) |
 | power | pass: 8.69 mW at TT | sixth pass: pass |
 | ir | pass | sixth pass: pass, VDD 1.64%, VDD_SW 0.79%, VSS 0.81% |
 | corners, parasitics | pass | pass |
-| sdc, constrained, exceptions | pass | see `runs/seventh_pass.rst` |
+| sdc, constrained, exceptions | pass | not finished (sixth pass: sdc failed on the `func_iso` reference pin, now set after the case analysis; constrained and exceptions passed) |
 | macros | not applicable | pass (its pending row is removed) |
 | levels | not applicable | sixth pass: fail, the tile's own sign-off fails |
 | goals | not applicable | sixth pass: pass |
