@@ -168,7 +168,7 @@ a spine of 59.94 um, is 744.012 x 280.800 um since `640e927`, with a spine
 of 85.86 um, because the global route of the placed top overflowed along
 the whole spine (`runs/fourth_pass.rst`). Later RTL changes need a reason
 from a report, a review finding or a failing test; each is a row of the
-plan's RTL freeze table. No RTL changed in the fourth or fifth pass. The changes of
+plan's RTL freeze table. No RTL changed in the fourth to seventh passes; a change for the order comparators is prepared but not yet taken (see Open items). The changes of
 the third pass were:
 
 - each spine column keeps its own copy of last cycle's order, the grant is
