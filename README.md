@@ -50,7 +50,9 @@ column:
 - **Function**: `.ci/run` on a clean clone of commit `9bd0e24` (13 of 13
   steps passed, 35 minutes), which runs the top's bench, coverage and
   mutants through `signoff`, the tile's flow to global placement and the
-  early sign-off of both levels. The later commits change documents only.
+  early sign-off of both levels. Later commits change the flow: `make
+  tile-ci` passed in a clean clone of `e3688ed` and the top's early
+  sign-off on the files of `055a75e`; `.ci/run` itself was not repeated.
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, with ideal clocks before the tree and propagated clocks after
