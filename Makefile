@@ -47,6 +47,14 @@ flat-timing: $(TILE_BUILD)/final.odb $(TOP_BUILD)/final.odb
 
 # both levels to GDS, sign-off of each, and the project's own checks on the
 # final netlists; a failed check is reported and the rest still run
+# setup misses between spine registers, split between the clock tree and
+# the data paths, from a finished sign-off run of the top
+SPLIT_RUN ?= build/signoff/vwr_top
+.PHONY: timing-split
+timing-split:
+	SPLIT_RUN=$(SPLIT_RUN) bash -o pipefail -c 'openroad -exit -no_init -threads 2 scripts/timing_split.tcl \
+		| grep -v "^  [A-Za-z0-9_]*$$"'
+
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
