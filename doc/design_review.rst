@@ -151,7 +151,14 @@ Bench runs are named by their ``+test`` argument.
        at SS (3,014 endpoints), from an input's ``head_advanced``
        register through a far column's grant into another input's head
        key, and meets setup at TT and FF; flat timing gives -209.0 ps at
-       SS (``runs/ninth_pass.rst``). The finding stays open.
+       SS (``runs/ninth_pass.rst``). Split by ``make timing-split`` on
+       that run, the register-to-register paths of the spine miss by
+       -199.5 ps (1,654 endpoints) as timed, by -110.5 ps on the same path
+       without the 5% derates, and by -116.2 ps (1,316 endpoints) with
+       ideal clocks, from a credit counter through column 3's grant into
+       output 7's valid register: the data paths alone miss, and the tree
+       adds about 80 ps of skew and derate (``runs/tenth_pass.rst``). The
+       finding stays open.
    * - R11
      - The tile outline was sized with plain flops and would have started at
        58.9% utilization.
