@@ -88,3 +88,69 @@ takes the 56 clock gates of the input FIFOs as the sinks of one net (its
 balanced the second behind 8 delay buffers (about 160 ps at SS) which the
 gated registers don't pass (``build/vwr_top/logs/4_1_cts.log`` of the
 ninth pass).
+
+With ideal clocks, the misses between spine registers group by their
+registers' units as follows (the ten worst pairs of the 26 that miss; the
+script prints them all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - worst, ideal clock
+     - endpoints
+   * - allocator's port registers
+     - output 7
+     - -116.2 ps
+     - 4
+   * - input 7
+     - input 0
+     - -105.9 ps
+     - 180
+   * - input 7
+     - allocator's port registers
+     - -88.9 ps
+     - 15
+   * - input 3
+     - input 3
+     - -83.2 ps
+     - 179
+   * - allocator's port registers
+     - input 4
+     - -82.6 ps
+     - 30
+   * - allocator's port registers
+     - allocator's port registers
+     - -81.7 ps
+     - 85
+   * - allocator's port registers
+     - output 3
+     - -79.3 ps
+     - 3
+   * - input 7
+     - input 7
+     - -74.0 ps
+     - 180
+   * - input 5
+     - input 5
+     - -64.2 ps
+     - 68
+   * - input 1
+     - allocator's port registers
+     - -63.7 ps
+     - 13
+
+The worst path from input 7 to input 0, as sign-off times it (-150.2 ps),
+starts at input 7's discard flag in column 3 (clock to output 86 ps),
+crosses the spine to column 0 through 478 ps of buffered wire and two of
+the allocator's gates, passes column 0's grant (85 ps) and its fan-out
+buffers (114 ps), and ends in input 0's head key select (83 ps). Each such path
+crosses the spine once, as the plan allows, but a crossing, a grant and a
+head select don't fit one cycle at SS with the derates. Registering the
+request state (discard flags, credits, head valid) in each column, as the
+eighth pass did with the order keys, would leave each grant one column's
+wire; by the plan's loop rules each register so added deepens the input
+FIFO and the reorder window by a word, and the latency (19 cycles against
+24) has room for one. That is an RTL change for a later pass, with this
+report as its reason; this pass changed no RTL.

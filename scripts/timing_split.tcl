@@ -62,7 +62,18 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-proc spine_setup {label} {
+# a register's unit: the first two levels of its hierarchical name, with
+# the indices of the second dropped (u_allocator.port[3].x -> u_allocator.port)
+proc unit_of {pin} {
+  set parts [split [lindex [split $pin /] 0] .]
+  set unit [lindex $parts 0]
+  if {[llength $parts] > 2} {
+    append unit . [regsub -all {\[[0-9]+\]} [lindex $parts 1] {}]
+  }
+  return $unit
+}
+
+proc spine_setup {label {by_unit 0}} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max 0]
   set count 0
@@ -77,6 +88,13 @@ proc spine_setup {label} {
       continue
     }
     set slack [get_property $path slack]
+    if {$by_unit} {
+      set pair "[unit_of $from] to [unit_of $to]"
+      dict incr ::pair_count $pair
+      if {![dict exists $::pair_worst $pair] || $slack < [dict get $::pair_worst $pair]} {
+        dict set ::pair_worst $pair $slack
+      }
+    }
     incr count
     set total [expr {$total + $slack}]
     if {$slack < $worst} {
@@ -101,4 +119,16 @@ derates 1.0 1.0
 spine_setup "propagated clock, no derate"
 derates 0.95 1.05
 unset_propagated_clock [all_clocks]
-spine_setup "ideal clock, derates"
+set pair_count [dict create]
+set pair_worst [dict create]
+spine_setup "ideal clock, derates" 1
+
+puts "ideal clock, derates: misses by the units of their registers, worst first"
+set pairs {}
+dict for {pair worst} $pair_worst {
+  lappend pairs [list $pair $worst [dict get $pair_count $pair]]
+}
+foreach entry [lsort -real -index 1 $pairs] {
+  lassign $entry pair worst count
+  puts [format "  %7.1f ps %5d endpoints  %s" $worst $count $pair]
+}
