@@ -351,20 +351,16 @@ were:
   on `phy_tx_ready` into the tiles and on tile outputs into the spine's
   FIFOs, after the ECO stage's 3,418 hold buffers; 615 endpoints were
   left unbuffered for their setup slack.
-- The tile after its ECO stage: setup -7.4 ps at SS (`cfg_addr` into the
-  schedule's context select), 43 slew misses up to 0.4265 ns at scan
-  enable pins, 11 router markers with 4 shorts (one to VDD) in one spot of
-  the pack region, clock slew 73.3 ps at TT on 26 pins of the pack
-  context's gated branches, and port skew 58.5 ps on one port register.
-- Scan enable slew at both levels (43 pins in the tile, 114 at the top):
-  the tree's groups came from the initial placement. The tree is now drawn
-  from the final placement (`d6ffde2`); neither level has been routed with
-  it.
+- The tile of the tenth pass's release run meets setup (+9.1 ps) and hold
+  (+5.9 ps) at every corner and its clock checks, and its scan enable pins
+  pass the slew limit. Its misses lie at one spot of the pack region near
+  (28.9, 64.1) um, where the ECO stage's route stopped on a pin without
+  access and routed again around it: 18 router markers with 3 shorts, one
+  lvs short joining four nets, and 4 drc markers; and 6 pins over the slew
+  limit (worst 0.3859 ns at a buffer's input ahead of 4 unpack context
+  registers). The ninth pass's tile had its 11 markers in the same region.
 - The ninth pass's top was balanced against the tile's clock-tree-stage
   views, 12.0 ps short of the routed tile's latency at SS.
-- The top's `drc` was not run on the ninth pass's top, and the seventh
-  pass's run was stopped after about 394 of its 435 windows: at about 5
-  minutes a window, the deck takes about 5 hours on 8 cores.
 - `scan_in` paths in the functional modes reach the first flop of a spine
   segment far from the west edge; the chains' order or a false path with a
   written reason is still to be decided.
@@ -417,6 +413,7 @@ Verilog and KLayout, with the ASAP7 platform under
 | `make views` | the tile's abstract and one Liberty view for each corner, each in a session of its own |
 | `make scan-sim-tile`, `make scan-sim-top`, `make scan-sim-bad` | scan shift through every chain, and the cut chain that must fail |
 | `make xsim-reset`, `make xsim-iso` (and `-bad`) | four-state reset simulation of the RTL, isolation simulation of the top netlist |
+| `make timing-split` | the top's setup misses between spine registers from a finished sign-off run (`SPLIT_RUN`), timed as sign-off does, without derates and with ideal clocks, and with ideal clocks by unit pair |
 | `make flat-timing` | the routed top in sta with every tile copy's netlist and wires, each corner in a session |
 | `make ir-tile`, `make ir-top`, `make ir-bad` | static IR maps of every supply net from the bump landings at the workload's activity, and a single-bump feed that must fail |
 | `make tile-check` | floorplan, pins, regions, chains and SLVT share of a tile database |
