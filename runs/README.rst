@@ -360,3 +360,36 @@ single runs are in this folder.
      - 42,893 placed
      -
      - ``ninth_pass.rst``
+   * - tenth pass, release run (``make signoff`` in a clean clone of ``10a867d``)
+     - tile
+     - GDS and sign-off
+     - +9.1 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off)
+     - 0; 580.8 mm of wire
+     - 10 markers after the router's passes, 18 after the ECO stage's route (3 shorts, at one spot of the pack fence); drc 4 markers
+     - 47,776
+     - 8,520.8 (cells)
+     - ``tenth_pass.rst``
+   * - tenth pass, release run
+     - top
+     - GDS; sign-off stopped before its verdict
+     - -184.1 (flow, after the ECO stage)
+     - -204,865
+     - -14.7 (flow, FF)
+     - 1,208 (nets across the south tiles)
+     - 30 markers after the router's passes, 1 after the ECO stage's route (no short)
+     -
+     -
+     - ``tenth_pass.rst``
+   * - tenth pass, the ninth pass's routed top
+     - top
+     - drc
+     -
+     -
+     -
+     -
+     - pass: no judged marker in 435 of 2,175 windows
+     -
+     -
+     - ``tenth_pass.rst``

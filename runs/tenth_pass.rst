@@ -11,7 +11,173 @@ layout and the top's own checks beside its sign-off, and gives each
 sign-off its cores (``-j 4`` for the tile beside the top's layout, ``-j
 11`` for the top).
 
-RELEASE_RUN_PLACEHOLDER
+The release run
+---------------
+
+``make signoff`` in a clean clone of ``10a867d`` with an empty build folder
+(``/var/cache/jird-vwr/release10``), started at 01:28 UTC on 2026-12-23.
+Each step's outcome is in ``build/make_signoff/*.status``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC)
+     - outcome
+   * - tile synthesis; top synthesis beside the tile's layout
+     - 01:28
+     - passed, both
+   * - tile to GDS
+     - 01:28 to 02:48
+     - passed: 80 minutes
+   * - tile views from the routed tile
+     - 02:48 to 02:49
+     - passed: median register latency at SS 255.3 ps (227.1 to 323.1)
+   * - tile sign-off, ``-j 4``, beside the top's layout
+     - 02:49 to 03:24
+     - failed, SIGNOFF FAIL with 18 checks passed (below)
+   * - scan shift, tile; tile floorplan, pins, chains and SLVT share
+     - 03:24 to 03:35
+     - passed: 4 of 4 chains agree (3,123 to 3,124 flops); 60.4% of the
+       core, SLVT 1.4%
+   * - top to GDS
+     - 02:49 to 06:32
+     - passed: 3 h 43 min (below)
+   * - top sign-off and the top's own checks
+     - 06:29 to 07:20
+     - stopped at the session's end, before the top's verdict: design, size, structure, bench (16 of 16), equiv (6 of 6), coverage, gatesim (24 of 24), crossings, mutants, power and grid passed, rtl open on its pending row; lvs, parasitics, slack, electrical, clocks, drc and the rest had not reported.
+       Own checks: scan shift 32 of 32 chains agree, four-state reset
+       passed (8 ports), isolation of the final netlist passed (1,227
+       clamp outputs defined, 16 frames on each north port); flat timing
+       stopped in its sixth session, with ``func`` at SS setup -184.1 ps
+       and hold -22.7 ps, at TT +42.4 ps and -30.4 ps, at FF +84.4 ps and
+       -43.3 ps, and ``func_iso`` at SS -184.1 ps and -22.0 ps; the IR
+       maps of both levels were not reached
+
+Tile
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - detailed placement
+     - -2.0 ps
+     - +1.5 ps
+     - ideal clocks
+   * - clock tree
+     - -0.4 ps
+     - +4.9 ps
+     -
+   * - global route
+     - -2.5 ps
+     - +3.9 ps
+     - no overflow, 47.3% of the resources, 580.8 mm of wire (654 mm in
+       the ninth pass, before the scan enable tree was drawn from the
+       final placement)
+   * - detailed route
+     - 
+     - 
+     - 34 minutes on 8 threads, peak 19.9 GB; 21,104 markers after the
+       first pass, 10 at the end (7 rechecks, 2 metal spacing, 1
+       end-of-line keep-out)
+   * - ECO stage
+     - +9.2 ps
+     - +5.9 ps
+     - 24 minutes: slew edits 15 SLVT twins, 8 sized, 2 buffers; setup
+       edits 9 cells to SLVT (share 1.37%); 153 hold buffers. Its route
+       stopped on a pin without access (DRT-1231 at
+       ``u_schedule.pack_context_0[623]_reg/SE``), released 102 nets
+       within 0.5 um and routed again, and left 18 markers
+
+The flow's figures are its own extracted timing (``reports/*.txt`` of
+each stage). Sign-off of the tile (``build/signoff/vwr_tile``)::
+
+    SIGNOFF FAIL vwr_tile (not signed off): 18 passed; failed: drc, slack, clocks;
+      open: rtl, routing, lvs, electrical, record
+
+slack and clocks failed only because their pending rows, written for the
+ninth pass's tile, had nothing left to cover: setup is met by +9.1 ps and
+hold by +5.9 ps at every corner in both modes (51,166 endpoints timed),
+and the clock slew and port skew items pass. Those rows are removed. The
+misses that stay:
+
+- routing: 18 markers, 17 of them within 1.3 um of (28.9, 64.1) um, on the
+  north edge of the pack region's fence (y 64.53 um), where the scan
+  enable net ``scan_en_tree_1_114_net``, context words and
+  ``queue_data[34]`` cross: 3 shorts on M2, M3 and M4, end-of-line and
+  cut spacing on M3 to M5; and one metal spacing to VSS at (40.3, 67.0) um;
+- lvs: the one short there joins ``pack_context_1[224]``,
+  ``queue_data[34]``, ``scan_en_tree_1_114_net`` and ``u_pack.n4582``;
+- drc: 4 judged markers at the same spot (M5.S.2 twice, V4.S.1-2-3,
+  V5.S.1-2-3), in the 36 windows drawn of 162;
+- electrical: 6 pins over the 0.32 ns slew limit, worst 0.3859 ns at SS
+  at ``place2483/A``, with 4 unpack context registers' D pins behind it.
+  The scan enable pins, 43 of them over the limit in the ninth pass, all
+  pass with the tree drawn from the final placement.
+
+Power 8.67 mW at TT; ir, power, bench (14 of 14), coverage, mutants,
+gatesim (22 of 22), equiv, crossings, grid, parasitics, corners and sdc
+pass.
+
+Top
+~~~
+
+The top against the routed tile's views (latency 255.3 ps at SS),
+balanced to them from its tree on, where the ninth pass's was balanced to
+the tile's clock-tree-stage views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - detailed placement (03:13)
+     - -60.2 ps (TNS -28.4 ns)
+     - -22.6 ps
+     - ideal clocks; the ninth pass's read -101.4 ps
+   * - clock tree (03:36)
+     - -139.3 ps (TNS -164.7 ns)
+     - -8.3 ps
+     - 7,544 hold buffers, 53 delay buffers from the tree builder; spine
+       registers' median clock 856.1 ps, 839.4 to 903.2 ps from the 10th
+       to the 90th percentile; every tile pin and PHY copy within 14.8 ps
+       of its aim; 61% of the core
+   * - global route (03:42)
+     - -234.9 ps (TNS -286.1 ns)
+     - -25.0 ps
+     - 1,208 overflow (604 on M3, 604 on M5), on the nets that cross the
+       south tiles, whose guides the stage then moves to M7 (9 nets);
+       1,722.8 mm of wire
+   * - detailed route (04:48)
+     -
+     -
+     - 66 minutes on 10 threads, peak 22.8 GB; 27,592 markers after the
+       first pass, 30 at the end (3 shorts, 19 end-of-line keep-out)
+   * - ECO stage (06:21)
+     - -184.1 ps (TNS -204.9 ns)
+     - -14.7 ps
+     - 93 minutes: slew edits 83 SLVT twins, 57 sized, 13 buffers; setup
+       edits 166 cells to SLVT (share 2.10%); 2,110 hold buffers in three
+       rounds, 296 endpoints left for their setup slack; its route (35
+       minutes, peak 25.0 GB) stopped once on a pin without access
+       (``u_allocator.port[6].source[6].count[2]_reg/SI``), released 92
+       nets and routed again, and left 1 marker: metal spacing between
+       ``u_allocator.n951`` and VSS on M3 at (158.2, 111.8) um. The ninth
+       pass's top left 7, 3 of them shorts
+   * - finish and GDS (06:32)
+     -
+     -
+     - fill, extraction, GDS
+
+The figures are the flow's own timing at SS (setup) and FF (hold). The
+ECO stage took setup from -211.4 to -184.1 ps and hold from -30.8 to -14.7
+ps.
 
 The ninth pass's top: drc
 -------------------------
@@ -154,3 +320,17 @@ wire; by the plan's loop rules each register so added deepens the input
 FIFO and the reorder window by a word, and the latency (19 cycles against
 24) has room for one. That is an RTL change for a later pass, with this
 report as its reason; this pass changed no RTL.
+
+What the release run left
+-------------------------
+
+The run was stopped at 07:20 UTC, between the top's layout and the end of
+its sign-off, since the session was ending. Its build folder keeps every
+stage of both levels, and ``make signoff`` over it, from a commit with
+the same stage sources, runs no stage again and repeats only the sign-off
+runs and own checks. Until then the top's figures of the README and its
+rows of ``signoff/pending`` are the ninth pass's. The flat hold misses at
+FF (-43.3 ps, against -32.5 ps on the ninth pass's top) and the tile's
+spot on the pack fence's north edge are the first things that run will be
+read for.
+

@@ -18,6 +18,16 @@ clamps.
 Nothing is signed off. The figures come from the runs named in the last
 column:
 
+- **Tenth pass, release run, tile**: `make signoff` in a clean clone of
+  `10a867d` with an empty build folder: the tile from synthesis to GDS,
+  its views, `signoff run signoff/vwr_tile.toml -j 4`, `make
+  scan-sim-tile` and `make tile-check` (`runs/tenth_pass.rst`).
+- **Tenth pass, release run, top**: in the same run, the top from
+  synthesis to GDS against the routed tile's views, then the top's
+  sign-off and own checks beside it, the run stopped at the session's
+  end during the sign-off (`runs/tenth_pass.rst`).
+- **Tenth pass, top drc**: `signoff run signoff/vwr_top.toml --only drc
+  -j 5` on the ninth pass's routed top (`runs/tenth_pass.rst`).
 - **Ninth pass, tile**: the tile built again from synthesis in an empty
   build folder, `make tile-route` with the files of `5bdea83` and its ECO
   stage, finish and GDS with those of `a3d6482`, then `make views`,
@@ -76,58 +86,60 @@ it.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, each shown to change no output the bench can see (`tb/README.rst`) | eighth pass, `make mutants` |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (93.3%, 95%); survivors 12, 26, 91 (`tb/README.rst`) | ninth pass, tile sign-off |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.7% of branches | eighth pass, `make mutants` |
-| tile setup at placement | within 47 ps of 941 ps | +0.9 ps, hold +1.5 ps | ninth pass, tile |
-| tile after the clock tree | setup and hold met | setup +0.5 ps, hold +3.9 ps at FF | ninth pass, tile |
-| tile global route | no overflow | 0 overflow, setup -6.5 ps (TNS -6.5 ps), hold +1.7 ps | ninth pass, tile |
-| tile detailed route | no marker | 61 markers after the router's passes (13 shorts), 30 min 24 s; 11 after the ECO stage's route, 4 of them shorts (one to VDD), all in one spot of the pack region | ninth pass, tile |
-| tile timing, routed and extracted | setup and hold met at every corner | after the ECO stage, by sign-off: setup -7.4 ps at SS in `func` (43 endpoints, `cfg_addr` into the schedule's context select), hold met at every corner (+6.9 ps at FF); the flow's own extracted timing +6.7 ps and +6.9 ps. Before the stage: -11.6 ps and -10.8 ps in the flow's timing | ninth pass, tile |
-| tile cells | about 27,000 | 39,532 synthesized, 47,602 routed with taps, hold and slew buffers | ninth pass, tile, `runs/window_depth.rst` |
-| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 60.7% of the core after the ECO stage | ninth pass, sign-off's size check |
-| SLVT share | at most 32% at each level | tile 0.9% and top 2.31% after their ECO stages | ninth pass, `make tile-check` and the top's ECO report |
-| top setup at placement | within 47 ps of 941 ps | -101.4 ps (TNS -54.4 ns), hold -8.9 ps at FF, ideal clocks | ninth pass, top |
-| top after the clock tree | setup and hold met | setup -147.1 ps (TNS -190.4 ns), hold -34.5 ps after 8,452 hold buffers, every tile pin and PHY copy within 14.2 ps of its aim (balanced against the tile's tree-stage views, 12.0 ps short of the routed tile's latency at SS) | ninth pass, top |
-| top global route | no overflow | 1,057 overflow, all on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -261.2 ps (TNS -403.1 ns), hold -50.8 ps | ninth pass, top |
-| top detailed route | no marker | 21 markers after five passes (27,117 after the first), 57 min on 10 threads, 1 short; 7 after the ECO stage's route, 3 of them shorts between signal nets in column 3 of the spine | ninth pass, top |
+| tile setup at placement | within 47 ps of 941 ps | -2.0 ps, hold +1.5 ps | tenth pass, release run |
+| tile after the clock tree | setup and hold met | setup -0.4 ps, hold +4.9 ps | tenth pass, release run |
+| tile global route | no overflow | 0 overflow, setup -2.5 ps (TNS -2.5 ps), hold +3.9 ps, 580.8 mm of wire | tenth pass, release run |
+| tile detailed route | no marker | 10 markers after the router's passes (no short), 34 minutes; 18 after the ECO stage's route, 3 of them shorts, 17 in one spot on the pack fence's north edge | tenth pass, release run |
+| tile timing, routed and extracted | setup and hold met at every corner | met: after the ECO stage, by sign-off, setup +9.1 ps and hold +5.9 ps at every corner in both modes; the flow's own +9.2 ps and +5.9 ps, and -2.6 ps and +0.3 ps before the stage | tenth pass, release run |
+| tile cells | about 27,000 | 39,532 synthesized, 47,776 after the ECO stage with taps, hold and slew buffers | tenth pass, release run, `make tile-check`, `runs/window_depth.rst` |
+| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 60.4% of the core after the ECO stage | tenth pass, release run, `make tile-check` |
+| SLVT share | at most 32% at each level | tile 1.4% after its ECO stage; top 2.31% after its ECO stage | tenth pass, release run, `make tile-check`; ninth pass, the top's ECO report |
+| top setup at placement | within 47 ps of 941 ps | -60.2 ps (TNS -28.4 ns), hold -22.6 ps at FF, ideal clocks | tenth pass, release run |
+| top after the clock tree | setup and hold met | setup -139.3 ps (TNS -164.7 ns), hold -8.3 ps after 7,544 hold buffers, every tile pin and PHY copy within 14.8 ps of its aim, against the routed tile's views | tenth pass, release run |
+| top global route | no overflow | 1,208 overflow, all on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -234.9 ps (TNS -286.1 ns), hold -25.0 ps | tenth pass, release run |
+| top detailed route | no marker | 30 markers after the router's passes (27,592 after the first), 66 min on 10 threads, 3 shorts; 1 after the ECO stage's route (metal spacing to VSS on M3), no short | tenth pass, release run |
 | top timing, routed and extracted | setup and hold met | after the ECO stage, by sign-off: setup -199.6 ps at SS (3,014 endpoints), met at TT and FF; output setup -61.1 ps; hold -22.7 ps at FF in `func`, -26.1 ps in `shift`. Flat timing: setup -209.0 ps and hold -22.9 ps at SS, hold -32.5 ps at FF. Before the stage, the flow's own: -246.0 ps and -70.2 ps | ninth pass, top |
 | top cells of its own | about 17,000 | 40,562 synthesized with the key copies, 56,007 placed | ninth pass, top |
 | top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
-| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the ninth pass's tile and 32 of 32 on its routed top | `make scan-sim-tile scan-sim-top` |
-| reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the ninth pass and in the CI run on `d6ffde2` | `make xsim-reset` |
-| isolation | no unknown past a clamp with the south row unknown | pass on the ninth pass's routed top: 1,232 clamp outputs defined, north ports pass 16 frames each | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
+| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the release run's tile and 32 of 32 on its routed top (tenth pass), as on the ninth pass's | `make scan-sim-tile scan-sim-top` |
+| reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the tenth pass's release run and in the CI run on `cea7e7f` | `make xsim-reset` |
+| isolation | no unknown past a clamp with the south row unknown | pass on the release run's routed top (tenth pass): 1,227 clamp outputs defined, north ports pass 16 frames each | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
 | static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile (ninth pass, after its ECO stage, fed where the top's grid reaches it): the own maps give VDD 0.264% and VSS 0.247% at 21.90 mW, and sign-off's ir gives 0.234%; top, routed (ninth pass): the own maps give VDD 2.957% (miss, along the south channel), VDD_SW 1.686%, VSS 1.543% | `runs/ninth_pass.rst`, `make ir-tile ir-top` |
 
 ## Sign-off
 
-`signoff run signoff/vwr_tile.toml -j 4` ran on the ninth pass's tile
-after its ECO stage, every check in `func` and `shift` at SS, TT and FF
-(`build/signoff/vwr_tile`, `runs/ninth_pass.rst`). Its verdict was SIGNOFF
-FAIL with 20 checks passed: lvs failed on 3 shorts, since its pending row
-had been removed, and the row is back. `signoff run signoff/vwr_top.toml
+`signoff run signoff/vwr_tile.toml -j 4` ran in the tenth pass's release
+run on the tile built there, every check in `func` and `shift` at SS, TT
+and FF (`runs/tenth_pass.rst`). Its verdict was SIGNOFF FAIL with 18
+checks passed: slack and clocks failed only because their pending rows had
+nothing left to cover, and are removed; drc failed on 4 markers at the
+spot of the pack region that the routing and lvs rows name, and has a row
+now. `signoff run signoff/vwr_top.toml
 -j 8 --only` every check but drc ran on the ninth pass's routed top, in
 `func`, `func_iso` and `shift` at SS, TT and FF (`build/signoff/vwr_top`);
 drc was left out for its run time (about 5 hours on 8 cores). Its verdict
 was SIGNOFF PARTIAL with 21 checks passed and every failing check open on
 its pending row.
 
-| check | tile (ninth pass) | top (ninth pass) |
+| check | tile (tenth pass, release run) | top (ninth pass) |
 |---|---|---|
 | lock, design | pass | pass |
-| bench, coverage | pass (14 of 14; 100% of lines, 99.5% of branches) | pass (16 of 16) |
-| mutants | pass: 93.3%, 95% in control (survivors 12, 26, 91) | pass |
+| bench, coverage | pass (14 of 14) | pass (16 of 16) |
+| mutants | pass | pass |
 | size, structure, placement, grid | pass | pass |
 | crossings | pass | pass |
 | equiv | pass | pass (6 of 6), with the tiles' `scan_in` pins held at 0 |
 | gatesim | pass (22 of 22) | pass (24 of 24) |
 | rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
-| lvs | fail: 3 shorts from the ECO stage's route, one of them VDD to a signal net (now a pending row) | open: 3 shorts between signal nets in column 3 of the spine; none to a supply, none over a tile |
-| routing | open: 11 markers in one spot of the pack region, 4 of them shorts | open: 7 markers in column 3 of the spine, 3 of them shorts (from a second run, `--only routing,ir,macros,levels,goals,record`, `build/signoff/vwr_top_layout`) |
-| drc | pass (36 of 162 windows) | not run in this pass (the seventh pass's run was stopped after about 394 of 435 windows) |
-| slack | open: setup -7.4 ps at SS in `func` (43 endpoints); hold met at every corner | open: setup -199.6 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -61.1 ps; hold -22.7 ps at FF in `func` and -26.1 ps in `shift`, on `phy_tx_ready` into the tiles |
-| electrical | open: 43 pins over the slew limit at SS, worst 0.4265 ns at scan enable pins | open: 114 pins over the slew limit at SS, worst 0.5455 ns at FF at scan enable pins of the input FIFOs |
-| clocks | open: clock slew 73.3 ps at TT, 26 register clock pins of the pack context's gated branches over 60 ps; port skew 58.5 ps at SS on one port register | open: clock slew 70.8 ps at TT on one register clock pin; port skew 68.2 ps at SS against 47.1 ps on the config read-back registers |
-| power | pass: 8.72 mW at TT | pass |
-| ir | pass, 0.234% | pass: VDD 1.764%, VDD_SW 0.774%, VSS 0.808% |
+| lvs | open: 1 short from the ECO stage's route, joining four signal nets at (29.0, 64.0) um in the pack region | open: 3 shorts between signal nets in column 3 of the spine; none to a supply, none over a tile |
+| routing | open: 18 markers, 17 of them within 1.3 um of (28.9, 64.1) um on the pack fence's north edge, 3 of them shorts | open: 7 markers in column 3 of the spine, 3 of them shorts (from a second run, `--only routing,ir,macros,levels,goals,record`, `build/signoff/vwr_top_layout`) |
+| drc | fail: 4 markers at the same spot (M5.S.2, V4 and V5 spacing), 36 of 162 windows drawn; now a pending row | pass in the tenth pass's `--only drc` run: no judged marker in 435 of 2,175 windows, 86 minutes on 5 cores |
+| slack | pass: setup +9.1 ps, hold +5.9 ps (the row's removal pending in that run) | open: setup -199.6 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -61.1 ps; hold -22.7 ps at FF in `func` and -26.1 ps in `shift`, on `phy_tx_ready` into the tiles |
+| electrical | open: 6 pins over the slew limit at SS, worst 0.3859 ns at a buffer ahead of 4 unpack context registers; the scan enable pins pass | open: 114 pins over the slew limit at SS, worst 0.5455 ns at FF at scan enable pins of the input FIFOs |
+| clocks | pass (the row's removal pending in that run) | open: clock slew 70.8 ps at TT on one register clock pin; port skew 68.2 ps at SS against 47.1 ps on the config read-back registers |
+| power | pass: 8.67 mW at TT | pass |
+| ir | pass | pass: VDD 1.764%, VDD_SW 0.774%, VSS 0.808% |
 | corners, parasitics | pass | pass |
 | sdc, constrained, exceptions | pass | pass |
 | macros | not applicable | pass |
@@ -151,36 +163,38 @@ hold path from tile 1's crossbar output register into input 1's FIFO.
 
 Since `bcd5612` a stage runs again only when the content of its sources
 changes, so a release run can go on in a later session over a kept build
-folder; it has not yet been run that way.
+folder. Since `10a867d` the top's synthesis runs beside the tile's layout,
+and the top's own checks beside its sign-off.
 
-The ninth pass ran the steps of `make signoff` by hand from an empty build
-folder, in another order (`runs/ninth_pass.rst`): the tile from synthesis
-to GDS in 84 minutes, the top from synthesis to global route in 32
-minutes beside it against the tile's clock-tree-stage views, the top's
-detailed route in 57 minutes and its ECO stage in 54, then the tile's
-sign-off (41 minutes), the top's sign-off without drc, and the own checks.
-Every step ran, except the top's drc. `make signoff` as one command builds
-the top only once the tile's routed views exist, and was not run.
-
-The last `make signoff` is the release run of the second pass, in a clean
-clone of `9e1e304` (17:52 to 20:42 UTC on 2026-12-20). The third to fifth
-passes ran their stages and checks in the working tree instead, because a
-rebuild of both levels from a clean checkout did not fit in a session
-beside the work: in the fifth pass the tile took 2 h 18 min to GDS (its
-detailed route 1 h 31 min) and its sign-off 58 minutes, and the top's
-detailed route alone more than 1 h 30 min. The release run ended with 5 steps passed and 8 failed
-(`runs/tile_second_pass.rst`):
+The tenth pass's release run is `make signoff` in a clean clone of
+`10a867d` with an empty build folder, started at 01:28 UTC on 2026-12-23
+(`runs/tenth_pass.rst`). The tile took 80 minutes from synthesis to GDS,
+and its sign-off (35 minutes on 4 cores), scan shift and floorplan check
+ran beside the top's layout. The top took 3 h 43 min from its scan stage to GDS against the routed
+tile's views. Its sign-off (from 06:29, `-j 11`) and own checks were
+running when the run was stopped at 07:20 UTC, since the session was
+ending: the checks it had reported by then are in the table, the rest of
+the top's sign-off, the top's flat timing in `func_iso` at FF and both IR
+maps did not run to their end. The same command over
+that build folder, from a later commit with the same stage sources, runs
+again only what is left.
 
 | step | outcome |
 |---|---|
-| tile to GDS, tile views | passed |
-| tile sign-off | failed: the rows of `signoff/pending` |
-| scan shift, tile; tile floorplan check; four-state reset | passed |
-| IR maps, tile | failed: they take the tile's feed points from the top's final database, which did not exist |
-| top to GDS | failed: stopped at synthesis, since the top's routing could not finish in the session |
-| top sign-off | failed: stopped at its start, with no top layout to judge |
-| scan shift, top; isolation of the final top netlist; IR maps, top | failed: no top layout |
-| flat timing | failed: stopped, since make would have started the top's layout for it |
+| tile synthesis, top synthesis, tile to GDS, tile views | passed |
+| tile sign-off | failed: the tile rows of `signoff/pending`, and the slack and clocks rows that had nothing left to cover (removed since) |
+| scan shift, tile; tile floorplan, pins, chains and SLVT share | passed |
+| top to GDS | passed: 3 h 43 min against the routed tile's views; after its ECO stage the flow reads setup -184.1 ps and hold -14.7 ps, with 1 router marker |
+| scan shift, top; four-state reset; isolation of the final top netlist | passed: 32 of 32 chains; no control output unknown; 1,227 clamp outputs defined |
+| top sign-off | stopped at 07:20 before its verdict: design, size, structure, bench (16 of 16), equiv (6 of 6), coverage, gatesim (24 of 24), crossings, mutants, power and grid passed, rtl open on its pending row; lvs, parasitics, slack, electrical, clocks, drc and the rest had not reported |
+| flat timing | stopped in its sixth session; `func` at SS setup -184.1 ps and hold -22.7 ps, at TT +42.4 ps and -30.4 ps, at FF +84.4 ps and -43.3 ps; `func_iso` at SS -184.1 ps and -22.0 ps |
+| IR maps, tile and top | not reached |
+
+Before, the last `make signoff` as one command was the release run of the
+second pass, in a clean clone of `9e1e304` (`runs/tile_second_pass.rst`);
+the third to ninth passes ran its steps by hand. The ninth pass's steps
+took 84 minutes for the tile to GDS, 57 minutes for the top's detailed
+route and 54 for its ECO stage (`runs/ninth_pass.rst`).
 
 ## RTL freeze
 
@@ -374,9 +388,13 @@ were:
 - The top's global route ends with overflow on the nets that cross the
   south tiles (1,057 in the ninth pass), counted before the stage moves
   their guides to M7.
-- `make signoff` has not run as one command since the second pass; the
-  ninth pass ran its steps by hand, the top's layout started against the
-  tile's clock-tree-stage views.
+- `make signoff`: the tenth pass's release run (clean clone of `10a867d`,
+  empty build folder) built both levels to GDS and ran the tile's sign-off
+  and own checks, but was stopped during the top's sign-off at the
+  session's end. The top's sign-off, flat timing at FF in `func_iso` and
+  the IR maps of both levels are still to run over that build folder; the
+  top's figures in the tables above, and the top's rows of
+  `signoff/pending`, are still the ninth pass's.
 - Every miss of the sign-off runs is a row in `signoff/pending`.
 
 ## Layout of the repository
