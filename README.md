@@ -68,8 +68,8 @@ column:
   (`runs/tile_second_pass.rst`), the last run of that kind.
 - **Eighth pass, function**: `make bench` and `make mutants` on commit
   `442f865`, with the order key copies (`runs/eighth_pass.rst`).
-- **CI**: `.ci/run` on clean clones of commits `d6ffde2` and `b7230c8` (13 of 13 steps
-  passed, about 27 minutes), which runs the top's bench, coverage and
+- **CI**: `.ci/run` on clean clones of commits `31f296e` and `cea7e7f` (13 of 13 steps
+  passed; later commits change records only), which runs the top's bench, coverage and
   mutants through `signoff`, the four-state and isolation simulations with
   their bad inputs, the tile's flow to global placement with its checks,
   and the early sign-off of both levels.
