@@ -9,6 +9,11 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer
 if {[info exists route_thread_count]} {
   set_thread_count $route_thread_count
 }
+# A level may give the ECO route more passes than the full route, since its
+# later passes see only the few markers left around the changed cells.
+if {[info exists eco_route_iterations]} {
+  set route_iterations $eco_route_iterations
+}
 
 set attempt_log $build/reports/5_3_eco_route.log
 utl::redirectFileBegin $attempt_log

@@ -94,6 +94,11 @@ set route_adjustments {M1 0.5 M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
 # 0.55 the route is stopped after its fifth pass, so that the flow and
 # sign-off fit in one working day; markers that remain are listed.
 set route_iterations 4
+# The ECO stage's route may run up to 31 passes: in the tenth pass its fifth
+# pass left 18 markers around the cells that it had released (DRT-1231), 3
+# of them shorts, and the same stage on the same database with more passes
+# allowed reached none at its eighth, 17 minutes in all.
+set eco_route_iterations 30
 
 # fill after routing, fillers only, since decap cells can land on wires
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -239,6 +239,9 @@ set lift_guides_over_blocks M7
 # the router is most of the top's run time.
 set route_iterations 4
 set route_thread_count 10
+# up to 31 passes in the ECO stage's route, as at the tile: in the tenth pass
+# its fifth pass ended with 1 marker, falling from 23 at the fourth
+set eco_route_iterations 30
 
 # fill after routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
