@@ -100,7 +100,12 @@ Bench runs are named by their ``+test`` argument.
        pass's routed top after its ECO stage, sign-off in ``func`` gives
        output setup -61.1 ps at SS on 203 of 1,040 outputs; 189 of them
        start at the PHY copies, whose worst is -49.6 ps
-       (``runs/ninth_pass.rst``). Open.
+       (``runs/ninth_pass.rst``). On the tenth pass's release run top,
+       sign-off in ``func`` gives output setup -38.8 ps at SS on 8 of
+       1,040 outputs, the worst from ``u_tile_7/phy_tx_valid`` through its
+       clamp to ``phy7_tx_valid``; the run's reports list the worst paths
+       only, so the copies' share was not read (``runs/tenth_pass.rst``).
+       Open.
 
    * - R9
      - A slot-table write reached tile 0 at word 4 of a cycle, so a frame ended
@@ -157,8 +162,13 @@ Bench runs are named by their ``+test`` argument.
        without the 5% derates, and by -116.2 ps (1,316 endpoints) with
        ideal clocks, from a credit counter through column 3's grant into
        output 7's valid register: the data paths alone miss, and the tree
-       adds about 80 ps of skew and derate (``runs/tenth_pass.rst``). The
-       finding stays open.
+       adds about 80 ps of skew and derate (``runs/tenth_pass.rst``). On
+       the tenth pass's release run top sign-off gives -184.1 ps at SS
+       (2,337 endpoints in ``func``), from allocator port 3's
+       ``output_stalled`` register in column 3 across the spine through
+       column 0's grant into input 4's head data select, and flat timing
+       the same
+       (``runs/tenth_pass.rst``). The finding stays open.
    * - R11
      - The tile outline was sized with plain flops and would have started at
        58.9% utilization.
@@ -168,7 +178,8 @@ Bench runs are named by their ``+test`` argument.
        In the CI run on ``d6ffde2`` it reads 53.4% at the tile's global
        placement against the 52% target, which it passes, and the ninth
        pass's routed tile fills 60.4% of its core (``make tile-check``,
-       ``runs/ninth_pass.rst``).
+       ``runs/ninth_pass.rst``), as does the tenth pass's release run tile
+       after its ECO stage (``runs/tenth_pass.rst``).
    * - R12
      - With alternating supply and ground bumps, a 1.8% top share of the IR
        budget held only below about 1.1 W/mm2.
@@ -207,8 +218,14 @@ Bench runs are named by their ``+test`` argument.
        grid reaches it (``runs/eighth_pass.rst``). The ninth pass's tile
        gives 0.264% and 0.247% by the own maps at 21.90 mW and 0.234% by
        sign-off; its routed top gives VDD 2.957%, VDD_SW 1.686% and VSS
-       1.543% by the own maps (``runs/ninth_pass.rst``). The finding stays
-       open for the own maps' VDD miss along the top's south channel.
+       1.543% by the own maps (``runs/ninth_pass.rst``). In the tenth
+       pass's release run the tile gives 0.261% and 0.280% by the own maps
+       at 21.70 mW and passes sign-off's ir check; the routed top gives VDD
+       1.900%, VDD_SW 1.671% and VSS 1.529% by the own maps and VDD 1.329%
+       by sign-off (``runs/tenth_pass.rst``). Both levels pass on that run,
+       but the ninth pass's 2.957%, with the same grid on another layout,
+       is not explained, so the top's 0.2 points of margin are not shown
+       to hold. Open.
    * - R13
      - The cell budget counted one cell for each Benes switch.
      - minor

@@ -362,7 +362,7 @@ single runs are in this folder.
      - ``ninth_pass.rst``
    * - tenth pass, release run (``make signoff`` in a clean clone of ``10a867d``)
      - tile
-     - GDS and sign-off
+     - GDS and sign-off (SIGNOFF OPEN, 20 passed, in the run's second part), own checks
      - +9.1 (sign-off, SS)
      - 0
      - +5.9 (sign-off)
@@ -373,13 +373,13 @@ single runs are in this folder.
      - ``tenth_pass.rst``
    * - tenth pass, release run
      - top
-     - GDS; sign-off stopped before its verdict
-     - -184.1 (flow, after the ECO stage)
-     - -204,865
-     - -14.7 (flow, FF)
+     - GDS, sign-off (SIGNOFF FAIL, 21 passed, lvs only on its stale row), own checks
+     - -184.1 (sign-off, SS; the flow's own after the ECO stage alike)
+     - -205,000 (sign-off, ``func``)
+     - -17.1 (sign-off, FF, ``shift``); -43.3 flat at FF
      - 1,208 (nets across the south tiles)
-     - 30 markers after the router's passes, 1 after the ECO stage's route (no short)
-     -
+     - 30 markers after the router's passes, 1 after the ECO stage's route (no short); lvs and drc pass
+     - 67,345 (sign-off's count)
      -
      - ``tenth_pass.rst``
    * - tenth pass, the ninth pass's routed top

@@ -45,14 +45,15 @@ Each step's outcome is in ``build/make_signoff/*.status``:
      - passed: 3 h 43 min (below)
    * - top sign-off and the top's own checks
      - 06:29 to 07:20
-     - stopped at the session's end, before the top's verdict: design, size, structure, bench (16 of 16), equiv (6 of 6), coverage, gatesim (24 of 24), crossings, mutants, power and grid passed, rtl open on its pending row; lvs, parasitics, slack, electrical, clocks, drc and the rest had not reported.
-       Own checks: scan shift 32 of 32 chains agree, four-state reset
-       passed (8 ports), isolation of the final netlist passed (1,227
-       clamp outputs defined, 16 frames on each north port); flat timing
-       stopped in its sixth session, with ``func`` at SS setup -184.1 ps
-       and hold -22.7 ps, at TT +42.4 ps and -30.4 ps, at FF +84.4 ps and
-       -43.3 ps, and ``func_iso`` at SS -184.1 ps and -22.0 ps; the IR
-       maps of both levels were not reached
+     - stopped at the session's end, before the top's verdict; the same
+       steps ran again over the build folder (next row)
+   * - the same command over the same build folder, from ``af0e30d``
+     - 07:42 to 10:58 on 2026-12-23
+     - no stage ran again; tile sign-off ``SIGNOFF OPEN`` with 20 checks
+       passed, scan shift and floorplan check passed again; top sign-off
+       ``SIGNOFF FAIL`` with 21 checks passed (2 h 27 min on 11 cores);
+       own checks: scan shift, four-state reset, isolation, flat timing in
+       all six sessions and the IR maps of both levels ran (below)
 
 Tile
 ~~~~
@@ -321,16 +322,169 @@ FIFO and the reorder window by a word, and the latency (19 cycles against
 24) has room for one. That is an RTL change for a later pass, with this
 report as its reason; this pass changed no RTL.
 
-What the release run left
--------------------------
+The release run's end
+---------------------
 
-The run was stopped at 07:20 UTC, between the top's layout and the end of
-its sign-off, since the session was ending. Its build folder keeps every
-stage of both levels, and ``make signoff`` over it, from a commit with
-the same stage sources, runs no stage again and repeats only the sign-off
-runs and own checks. Until then the top's figures of the README and its
-rows of ``signoff/pending`` are the ninth pass's. The flat hold misses at
-FF (-43.3 ps, against -32.5 ps on the ninth pass's top) and the tile's
-spot on the pack fence's north edge are the first things that run will be
-read for.
+The release run's build folder was kept, and ``make signoff`` was started
+again in the same clone, pulled to ``af0e30d``, at 07:42 UTC on
+2026-12-23. Between ``10a867d`` and ``af0e30d`` no stage source changed,
+so no stage ran again (``make -n tile-gds top-gds`` had nothing to do);
+the run repeated the tile's sign-off and own checks and ran the top's
+sign-off and own checks to their end. It finished at 10:58 UTC. Its step
+summary (``build/make_signoff/summary.txt``) lists every step as passed,
+since a step passes when its command ends without an error, and
+``signoff run`` ends so with an open or failing verdict; the verdicts
+follow.
 
+Tile sign-off, ``-j 4``, 07:42 to 08:15::
+
+    SIGNOFF OPEN vwr_tile (not signed off): 20 passed; open: rtl, routing,
+      drc, lvs, electrical, record; not applicable: lock, frozen, macros,
+      antenna, rebuilt, levels, goals, faults
+
+The same database as in the first run: setup +9.1 ps and hold +5.9 ps are
+met at every corner in both modes, and slack and clocks now pass with their
+rows removed. Every open check is a row of ``signoff/pending``.
+
+Top sign-off, ``-j 11``, 08:15 to 10:42::
+
+    SIGNOFF FAIL vwr_top (not signed off): 21 passed; failed: lvs;
+      open: rtl, routing, slack, clocks, electrical, levels, record;
+      not applicable: lock, frozen, antenna, rebuilt, faults
+
+lvs failed only because its pending row, written for the ninth pass's
+three shorts, had nothing left to cover; the row is removed. lock is not
+applicable in the clone, which has no locked limits beside it; ``signoff
+lock`` in the working checkout, with the same limits files, gives LOCK
+PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - outcome on the release run's top
+   * - design, size, structure, placement, grid, macros, goals
+     - pass; 67,345 placed cells, 61.1% of the core, 1,618 mm of wire
+   * - bench, equiv, coverage, gatesim, mutants, crossings
+     - pass: 16 of 16, 6 of 6, 98.6% of lines and 97.7% of branches, 24
+       of 24, 96.7% of mutants (85% in control)
+   * - rtl
+     - open: 520 of 1,040 outputs and 7,731 of 7,813 registers differ,
+       since every flop holds the inverse of its RTL register
+   * - lvs
+     - pass on the layout; failed only on its stale pending row
+   * - routing
+     - open: 1 marker, metal spacing on M3 between VSS and
+       ``u_allocator.n951`` at (158.2, 111.8) um
+   * - drc
+     - pass: no judged marker in 435 of 2,175 windows, reported 2,990 s
+       into the run
+   * - slack
+     - open: setup -184.1 ps at SS in ``func`` (2,337 of 18,864 endpoints,
+       -205.0 ns) and ``func_iso`` (2,491, -203.2 ns), met at TT (+46.7 ps)
+       and FF (+92.1 ps); output setup -38.8 ps at SS (8 of 1,040
+       outputs); hold -17.1 ps at FF in ``shift``, -13.7 ps in ``func``
+       and -11.1 ps in ``func_iso``, the worst paths from input ports, most
+       into the tiles
+       (``phy3_rx_data[18]``; ``phy0_tx_ready`` at SS and TT)
+   * - electrical
+     - open: 109 pins over the slew limit at SS, worst 0.7306 ns at
+       ``u_allocator.n2561/C`` (11 allocator pins from 0.55 to 0.73 ns on
+       two nets, ``u_allocator.n782`` and ``n1135``, whose INVx1 drivers
+       the ECO stage's four rounds of slew edits took to SLVT and then to
+       INVx2, x4 and x8, after which its report still read 0.736 ns
+       at the worst load; the rest
+       select inputs of outputs 0, 1, 3 and 5 and buffer inputs up to
+       0.386 ns; no scan enable pin); 1 output over its capacitance limit
+   * - clocks
+     - open: clock slew 66.6 ps at TT on one register clock pin of the
+       config decoder; port skew 63.1 ps at SS against 47.05 ps
+   * - power
+     - pass: 89.88 mW at TT over the workload, each tile at 8.669 mW
+   * - ir
+     - pass: VDD 1.329%, VDD_SW 0.77%, VSS 0.803%
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - levels
+     - open: the tile's own sign-off is open
+   * - record
+     - open: no ``runs/signoff.csv`` row yet
+
+Against the ninth pass's top, this top's sign-off setup is 15.5 ps better
+at SS (-184.1 against -199.6 ps) with 677 fewer endpoints missing, output
+setup 22.3 ps better, hold at FF 9.0 ps better in ``func``, and the lvs
+shorts are gone; the slew misses rose in size (0.7306 against 0.5455 ns)
+though the scan enable pins now pass. The worst setup path starts at
+``u_allocator.port[3].output_stalled`` in column 3, crosses the spine,
+passes column 0's grant and ends in ``u_input_4.head_data[43]``, the path class
+that the setup split above assigns to the data paths.
+
+The top's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - outcome
+   * - ``make scan-sim-top``
+     - pass: 32 of 32 chains agree
+   * - ``make xsim-reset``
+     - pass: no control output unknown after reset, 8 ports
+   * - ``make xsim-iso`` on the final netlist
+     - pass: 1,227 clamp outputs defined, 16 frames on each north port
+   * - ``make flat-timing``, every tile copy with its own wires
+     - ``func``: SS setup -184.1 ps, hold -22.7 ps; TT +42.4 ps, -30.4
+       ps; FF +84.4 ps, -43.3 ps. ``func_iso``: SS -184.1 ps, -22.0 ps;
+       TT +41.9 ps, -30.4 ps; FF +83.9 ps, -43.3 ps. The worst hold path
+       runs from tile 2's ``xbar_out_valid`` register into input 2's FIFO
+       count, whose clock comes 144 ps after the tile's at FF
+   * - ``make ir-tile``, fed where the top's grid reaches the tile
+     - pass: VDD 0.261%, VSS 0.280% against 0.3%, at 21.70 mW
+   * - ``make ir-top``, fed at the bump pins, each tile at its busy
+       window's power
+     - pass: VDD 1.900% (130.00 mW), VDD_SW 1.671% (86.80 mW), VSS
+       1.529% (217.00 mW) against 2.1%
+
+The own maps' VDD drop of the ninth pass's top, 2.957%, failed. Here it is
+1.900%, with the same grid, bumps and settings; in both maps the worst drop
+lies along the south edge below the south tiles
+(``runs/top_tenth_ir_vdd.png``), and it is 7.4 mV lower here. The cause of
+the difference, which follows the layout of that edge, was not analyzed;
+the margin is 0.2 points.
+
+.. image:: top_tenth_ir_vdd.png
+
+So every check of ``signoff run`` reported at both levels, in ``func``,
+``func_iso`` (top) and ``shift`` at SS, TT and FF, and every own check ran
+on the release run's databases.
+
+The ECO stage's route after this run
+------------------------------------
+
+The routing markers of both levels' ECO stages were the last pass's: the
+stage's route had the full route's limit of five passes (``-droute_end_iter
+4``). The tile's ECO route fell from 22 markers to 20 and 18 in its last
+passes, the top's from 23 to 1. The tile's ECO stage was run again, with
+the files of ``af0e30d`` and a pass limit of 30 for its route only, on a
+copy of the release run's routed tile
+(``/var/cache/jird-vwr/exp_eco``): the same edits (15 SLVT twins, 8 sized,
+2 buffers, 9 setup swaps, 153 hold buffers), the same DRT-1231 stop and
+release of 102 nets, and the route then went from 18 markers after its
+fifth pass to 17, 17 and none at its eighth, 17 minutes in all, with setup
++9.2 ps and hold +5.9 ps. ``73079db`` gives both levels' ECO routes up to
+31 passes. A second release run from ``73079db`` was started at 09:22 in a
+clean clone (``/var/cache/jird-vwr/release11``); its tile ECO route was
+stopped by the kernel's out-of-memory killer at 10:27, while the first run's
+top sign-off and IR maps held 30 GB, and it was started again at 10:58,
+after the first run had ended.
+
+The tile's slew misses
+----------------------
+
+The six pins over the slew limit all lie on one net,
+``u_schedule.n4081``: an INVx4 at (79, 5) um drives ten loads spread up to
+(141, 64) um over 40 fF of wire. The ECO stage's slew edits did not list
+it, since the net was under 270 ps on the routed wires then; one of its
+loads got a hold buffer, the net was routed again, and came out at 0.3859
+ns. On the stage's database, its SLVT twin gives 0.3736 ns and an INVx6
+0.3525 ns, so only a buffer among the far loads brings it under the limit.

@@ -23,9 +23,12 @@ column:
   its views, `signoff run signoff/vwr_tile.toml -j 4`, `make
   scan-sim-tile` and `make tile-check` (`runs/tenth_pass.rst`).
 - **Tenth pass, release run, top**: in the same run, the top from
-  synthesis to GDS against the routed tile's views, then the top's
-  sign-off and own checks beside it, the run stopped at the session's
-  end during the sign-off (`runs/tenth_pass.rst`).
+  synthesis to GDS against the routed tile's views; stopped during the
+  top's sign-off at the end of its first session, the same command over
+  the same build folder from `af0e30d` (no stage ran again) then ran
+  `signoff run signoff/vwr_top.toml -j 11`, every check in `func`,
+  `func_iso` and `shift` at SS, TT and FF, and the top's own checks to
+  their end (`runs/tenth_pass.rst`).
 - **Tenth pass, top drc**: `signoff run signoff/vwr_top.toml --only drc
   -j 5` on the ninth pass's routed top (`runs/tenth_pass.rst`).
 - **Ninth pass, tile**: the tile built again from synthesis in an empty
@@ -93,71 +96,69 @@ it.
 | tile timing, routed and extracted | setup and hold met at every corner | met: after the ECO stage, by sign-off, setup +9.1 ps and hold +5.9 ps at every corner in both modes; the flow's own +9.2 ps and +5.9 ps, and -2.6 ps and +0.3 ps before the stage | tenth pass, release run |
 | tile cells | about 27,000 | 39,532 synthesized, 47,776 after the ECO stage with taps, hold and slew buffers | tenth pass, release run, `make tile-check`, `runs/window_depth.rst` |
 | tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 60.4% of the core after the ECO stage | tenth pass, release run, `make tile-check` |
-| SLVT share | at most 32% at each level | tile 1.4% after its ECO stage; top 2.31% after its ECO stage | tenth pass, release run, `make tile-check`; ninth pass, the top's ECO report |
+| SLVT share | at most 32% at each level | tile 1.4% after its ECO stage; top 2.10% after its ECO stage | tenth pass, release run, `make tile-check` and the top's ECO report |
 | top setup at placement | within 47 ps of 941 ps | -60.2 ps (TNS -28.4 ns), hold -22.6 ps at FF, ideal clocks | tenth pass, release run |
 | top after the clock tree | setup and hold met | setup -139.3 ps (TNS -164.7 ns), hold -8.3 ps after 7,544 hold buffers, every tile pin and PHY copy within 14.8 ps of its aim, against the routed tile's views | tenth pass, release run |
 | top global route | no overflow | 1,208 overflow, all on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -234.9 ps (TNS -286.1 ns), hold -25.0 ps | tenth pass, release run |
 | top detailed route | no marker | 30 markers after the router's passes (27,592 after the first), 66 min on 10 threads, 3 shorts; 1 after the ECO stage's route (metal spacing to VSS on M3), no short | tenth pass, release run |
-| top timing, routed and extracted | setup and hold met | after the ECO stage, by sign-off: setup -199.6 ps at SS (3,014 endpoints), met at TT and FF; output setup -61.1 ps; hold -22.7 ps at FF in `func`, -26.1 ps in `shift`. Flat timing: setup -209.0 ps and hold -22.9 ps at SS, hold -32.5 ps at FF. Before the stage, the flow's own: -246.0 ps and -70.2 ps | ninth pass, top |
-| top cells of its own | about 17,000 | 40,562 synthesized with the key copies, 56,007 placed | ninth pass, top |
+| top timing, routed and extracted | setup and hold met | after the ECO stage, by sign-off: setup -184.1 ps at SS in `func` and `func_iso` (2,337 of 18,864 endpoints in `func`), met at TT (+46.7 ps) and FF (+92.1 ps); output setup -38.8 ps (8 outputs); hold -13.7 ps at FF in `func`, -11.1 ps in `func_iso`, -17.1 ps in `shift`, the worst paths from input ports, most into the tiles. Flat timing: setup -184.1 ps and hold -22.7 ps at SS, hold -43.3 ps at FF. Before the stage, the flow's own: -211.4 ps and -30.8 ps | tenth pass, release run |
+| top cells of its own | about 17,000 | 40,554 synthesized with the key copies; 67,345 instances in the routed top by sign-off's count (69,851 in the ninth pass) | tenth pass, release run |
 | top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
 | scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the release run's tile and 32 of 32 on its routed top (tenth pass), as on the ninth pass's | `make scan-sim-tile scan-sim-top` |
 | reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the tenth pass's release run and in the CI run on `cea7e7f` | `make xsim-reset` |
 | isolation | no unknown past a clamp with the south row unknown | pass on the release run's routed top (tenth pass): 1,227 clamp outputs defined, north ports pass 16 frames each | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
-| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile (ninth pass, after its ECO stage, fed where the top's grid reaches it): the own maps give VDD 0.264% and VSS 0.247% at 21.90 mW, and sign-off's ir gives 0.234%; top, routed (ninth pass): the own maps give VDD 2.957% (miss, along the south channel), VDD_SW 1.686%, VSS 1.543% | `runs/ninth_pass.rst`, `make ir-tile ir-top` |
+| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, fed where the top's grid reaches it: the own maps give VDD 0.261% and VSS 0.280% at 21.70 mW, and sign-off's ir passes; top, routed: the own maps give VDD 1.900%, VDD_SW 1.671% and VSS 1.529%, worst along the south edge, and sign-off's ir gives VDD 1.329%, VDD_SW 0.77%, VSS 0.803%. The ninth pass's top gave VDD 2.957% by the own maps, a miss | tenth pass, release run (`runs/tenth_pass.rst`), `make ir-tile ir-top` |
 
 ## Sign-off
 
-`signoff run signoff/vwr_tile.toml -j 4` ran in the tenth pass's release
-run on the tile built there, every check in `func` and `shift` at SS, TT
-and FF (`runs/tenth_pass.rst`). Its verdict was SIGNOFF FAIL with 18
-checks passed: slack and clocks failed only because their pending rows had
-nothing left to cover, and are removed; drc failed on 4 markers at the
-spot of the pack region that the routing and lvs rows name, and has a row
-now. `signoff run signoff/vwr_top.toml
--j 8 --only` every check but drc ran on the ninth pass's routed top, in
-`func`, `func_iso` and `shift` at SS, TT and FF (`build/signoff/vwr_top`);
-drc was left out for its run time (about 5 hours on 8 cores). Its verdict
-was SIGNOFF PARTIAL with 21 checks passed and every failing check open on
-its pending row.
+Both levels' sign-off ran in the tenth pass's release run, on the
+databases that run built (`runs/tenth_pass.rst`):
+`signoff run signoff/vwr_tile.toml -j 4`, every check in `func` and
+`shift` at SS, TT and FF, and `signoff run signoff/vwr_top.toml -j 11`,
+every check in `func`, `func_iso` and `shift` at SS, TT and FF. The tile's
+verdict was SIGNOFF OPEN with 20 checks passed, every other check open on
+its pending row. The top's was SIGNOFF FAIL with 21 checks passed: lvs
+failed only because its pending row had nothing left to cover, and is
+removed; every other failing check is open on its row. lock is not
+applicable in the clone, which has no locked limits beside it; `signoff
+lock` in the working checkout gives LOCK PASS.
 
-| check | tile (tenth pass, release run) | top (ninth pass) |
+| check | tile (tenth pass, release run) | top (tenth pass, release run) |
 |---|---|---|
-| lock, design | pass | pass |
-| bench, coverage | pass (14 of 14) | pass (16 of 16) |
-| mutants | pass | pass |
+| lock | see above | see above |
+| design | pass | pass |
+| bench, coverage | pass (14 of 14) | pass (16 of 16; 98.6% of lines, 97.7% of branches) |
+| mutants | pass | pass (96.7%, 85% in control) |
 | size, structure, placement, grid | pass | pass |
 | crossings | pass | pass |
 | equiv | pass | pass (6 of 6), with the tiles' `scan_in` pins held at 0 |
 | gatesim | pass (22 of 22) | pass (24 of 24) |
 | rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
-| lvs | open: 1 short from the ECO stage's route, joining four signal nets at (29.0, 64.0) um in the pack region | open: 3 shorts between signal nets in column 3 of the spine; none to a supply, none over a tile |
-| routing | open: 18 markers, 17 of them within 1.3 um of (28.9, 64.1) um on the pack fence's north edge, 3 of them shorts | open: 7 markers in column 3 of the spine, 3 of them shorts (from a second run, `--only routing,ir,macros,levels,goals,record`, `build/signoff/vwr_top_layout`) |
-| drc | fail: 4 markers at the same spot (M5.S.2, V4 and V5 spacing), 36 of 162 windows drawn; now a pending row | pass in the tenth pass's `--only drc` run: no judged marker in 435 of 2,175 windows, 86 minutes on 5 cores |
-| slack | pass: setup +9.1 ps, hold +5.9 ps (the row's removal pending in that run) | open: setup -199.6 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -61.1 ps; hold -22.7 ps at FF in `func` and -26.1 ps in `shift`, on `phy_tx_ready` into the tiles |
-| electrical | open: 6 pins over the slew limit at SS, worst 0.3859 ns at a buffer ahead of 4 unpack context registers; the scan enable pins pass | open: 114 pins over the slew limit at SS, worst 0.5455 ns at FF at scan enable pins of the input FIFOs |
-| clocks | pass (the row's removal pending in that run) | open: clock slew 70.8 ps at TT on one register clock pin; port skew 68.2 ps at SS against 47.1 ps on the config read-back registers |
-| power | pass: 8.67 mW at TT | pass |
-| ir | pass | pass: VDD 1.764%, VDD_SW 0.774%, VSS 0.808% |
+| lvs | open: 1 short from the ECO stage's route, joining four signal nets at (29.0, 64.0) um in the pack region | pass (failed only on its stale row, now removed) |
+| routing | open: 18 markers, 17 of them within 1.3 um of (28.9, 64.1) um on the pack fence's north edge, 3 of them shorts | open: 1 marker, metal spacing between VSS and an allocator net on M3 |
+| drc | open: 4 markers at the same spot (M5.S.2, V4 and V5 spacing), 36 of 162 windows drawn | pass: no judged marker in 435 of 2,175 windows |
+| slack | pass: setup +9.1 ps, hold +5.9 ps at every corner in both modes | open: setup -184.1 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -38.8 ps at SS; hold -13.7 ps at FF in `func`, -11.1 ps in `func_iso` and -17.1 ps in `shift`, the worst paths from input ports, most into the tiles |
+| electrical | open: 6 pins over the slew limit at SS on one net, worst 0.3859 ns; the scan enable pins pass | open: 109 pins over the slew limit at SS, worst 0.7306 ns on the far loads of two allocator nets whose drivers the ECO stage sized up to INVx8 while they stayed over, the rest output select inputs and buffers up to 0.386 ns; 1 output over its capacitance limit; the scan enable pins pass |
+| clocks | pass | open: clock slew 66.6 ps at TT on one register clock pin; port skew 63.1 ps at SS against 47.05 ps on the config decoder's registers |
+| power | pass: 8.67 mW at TT | pass: 89.88 mW at TT, each tile at 8.669 mW |
+| ir | pass | pass: VDD 1.329%, VDD_SW 0.77%, VSS 0.803% |
 | corners, parasitics | pass | pass |
 | sdc, constrained, exceptions | pass | pass |
 | macros | not applicable | pass |
-| levels | not applicable | open: the tile's own sign-off fails |
+| levels | not applicable | open: the tile's own sign-off is open |
 | goals | not applicable | pass |
 | record | open: no `runs/signoff.csv` row yet | open: the same |
 | frozen, antenna, rebuilt, faults | not applicable (nothing frozen or listed, no antenna rules) | not applicable |
 
 Every open check is a row in `signoff/pending` with its figure and cause.
-The own maps of the tile (`make ir-tile`, 21.90 mW over the workload's
-busy cycles, fed where the top's grid reaches its pins) give 0.264% on VDD
-and 0.247% on VSS against 0.3%. Flat timing of the ninth pass's routed top
-(`make flat-timing`, each tile copy with its own wires) gives, in `func`
-and `func_iso` alike, setup -209.0 ps and hold -22.9 ps at SS, setup +6.9
-ps and hold -26.8 ps at TT; at FF setup +35.3 ps in `func` and +60.5 ps in
-`func_iso`, and hold -32.5 ps in both. The worst setup path runs from a
-spine input's sent register into tile 3's inbound link register, the worst
-hold path from tile 1's crossbar output register into input 1's FIFO.
+Flat timing of the release run's routed top (`make flat-timing`, each tile
+copy with its own wires) gives setup -184.1 ps and hold -22.7 ps at SS in
+`func`, +42.4 ps and -30.4 ps at TT, +84.4 ps and -43.3 ps at FF, and
+`func_iso` within 0.7 ps of those. Its worst hold path runs from tile 2's
+crossbar output register into input 2's FIFO count, clocked 144 ps later
+at FF; sign-off, which times the tiles through their views, gives -13.7 ps
+there.
 
 ## make signoff
 
@@ -170,31 +171,41 @@ The tenth pass's release run is `make signoff` in a clean clone of
 `10a867d` with an empty build folder, started at 01:28 UTC on 2026-12-23
 (`runs/tenth_pass.rst`). The tile took 80 minutes from synthesis to GDS,
 and its sign-off (35 minutes on 4 cores), scan shift and floorplan check
-ran beside the top's layout. The top took 3 h 43 min from its scan stage to GDS against the routed
-tile's views. Its sign-off (from 06:29, `-j 11`) and own checks were
-running when the run was stopped at 07:20 UTC, since the session was
-ending: the checks it had reported by then are in the table, the rest of
-the top's sign-off, the top's flat timing in `func_iso` at FF and both IR
-maps did not run to their end. The same command over
-that build folder, from a later commit with the same stage sources, runs
-again only what is left.
+ran beside the top's layout. The top took 3 h 43 min from its scan stage
+to GDS against the routed tile's views. The run was stopped at 07:20 UTC
+during the top's sign-off, at the end of its first session. The same
+command over the same build folder, in the same clone pulled to `af0e30d`
+(no stage source changed), ran again from 07:42: no stage ran again, and
+both sign-offs and every own check ran to their end by 10:58 UTC. So both
+levels have their routed database and GDS from `make signoff`, and every
+check of both sign-offs and every own check reported on them.
 
 | step | outcome |
 |---|---|
-| tile synthesis, top synthesis, tile to GDS, tile views | passed |
-| tile sign-off | failed: the tile rows of `signoff/pending`, and the slack and clocks rows that had nothing left to cover (removed since) |
-| scan shift, tile; tile floorplan, pins, chains and SLVT share | passed |
+| tile synthesis, top synthesis, tile to GDS, tile views | passed in the first run; nothing to do in the second |
+| tile sign-off | SIGNOFF OPEN, 20 checks passed, every other open on its pending row (second run; the first gave SIGNOFF FAIL on the slack and clocks rows, which had nothing left to cover and are removed) |
+| scan shift, tile; tile floorplan, pins, chains and SLVT share | passed in both runs: 4 of 4 chains; 60.4% of the core, SLVT 1.4% |
 | top to GDS | passed: 3 h 43 min against the routed tile's views; after its ECO stage the flow reads setup -184.1 ps and hold -14.7 ps, with 1 router marker |
-| scan shift, top; four-state reset; isolation of the final top netlist | passed: 32 of 32 chains; no control output unknown; 1,227 clamp outputs defined |
-| top sign-off | stopped at 07:20 before its verdict: design, size, structure, bench (16 of 16), equiv (6 of 6), coverage, gatesim (24 of 24), crossings, mutants, power and grid passed, rtl open on its pending row; lvs, parasitics, slack, electrical, clocks, drc and the rest had not reported |
-| flat timing | stopped in its sixth session; `func` at SS setup -184.1 ps and hold -22.7 ps, at TT +42.4 ps and -30.4 ps, at FF +84.4 ps and -43.3 ps; `func_iso` at SS -184.1 ps and -22.0 ps |
-| IR maps, tile and top | not reached |
+| top sign-off | SIGNOFF FAIL, 21 checks passed, 2 h 27 min on 11 cores; lvs failed only on its stale pending row (removed), every other failing check is open on its row |
+| scan shift, top; four-state reset; isolation of the final top netlist | passed in both runs: 32 of 32 chains; no control output unknown; 1,227 clamp outputs defined |
+| flat timing | ran in all six sessions: `func` at SS setup -184.1 ps and hold -22.7 ps, at TT +42.4 ps and -30.4 ps, at FF +84.4 ps and -43.3 ps; `func_iso` within 0.7 ps of those |
+| IR maps, tile | passed: VDD 0.261%, VSS 0.280% against 0.3% |
+| IR maps, top | passed: VDD 1.900%, VDD_SW 1.671%, VSS 1.529% against 2.1% |
+
+The step summary lists a step as passed when its command ends without an
+error; `signoff run` ends so on an open or failing verdict, and the flat
+timing step reports its slacks without judging them, so the verdicts and
+figures above are read from each step's output.
 
 Before, the last `make signoff` as one command was the release run of the
 second pass, in a clean clone of `9e1e304` (`runs/tile_second_pass.rst`);
-the third to ninth passes ran its steps by hand. The ninth pass's steps
-took 84 minutes for the tile to GDS, 57 minutes for the top's detailed
-route and 54 for its ECO stage (`runs/ninth_pass.rst`).
+the third to ninth passes ran its steps by hand.
+
+A second release run, from `73079db` (the ECO stage's route with up to 31
+passes at both levels), was started in another clean clone at 09:22 UTC on
+2026-12-23. Its tile's ECO route was stopped by the kernel's out-of-memory
+killer while the first run's top sign-off and IR maps ran beside it; it
+was started again at 10:58, and its outcome is not part of these figures.
 
 ## RTL freeze
 
@@ -347,34 +358,61 @@ were:
 - `make signoff` runs the tile's IR map after the top's layout, since its
   feed comes from the top's grid (`acc02c0`).
 
+## Changed in the tenth pass
+
+- `make signoff` runs the top's synthesis beside the tile's layout and the
+  top's own checks beside its sign-off, with `-j 4` for the tile's sign-off
+  and `-j 11` for the top's (`10a867d`). Its release run, in a clean clone
+  with an empty build folder, brought both levels to GDS and both
+  sign-offs and every own check to their end, over two sessions
+  (`runs/tenth_pass.rst`).
+- `make timing-split` splits the top's setup misses between spine
+  registers into the clock tree's share and the data paths' (`b2a55e3`,
+  `8f905e2`). On the ninth pass's top the data paths alone miss by 116.2
+  ps at SS with ideal clocks, and the tree adds about 80 ps.
+- The ECO stage's route may run up to 31 passes at both levels
+  (`73079db`); the release run's routes had stopped at the full route's
+  five, with 18 markers in the tile and 1 at the top. On a copy of the
+  release run's routed tile the stage then reached no marker at its eighth
+  pass. No layout with this change has been signed off yet.
+
 ## Open items
 
-- Top timing. The allocation is a loop of one cycle across the spine: each
-  column's grant reads credit counters, advance flags and head state kept
-  in other columns. On the ninth pass's routed top sign-off gives setup
-  -199.6 ps at SS (met at TT and FF), from an input's `head_advanced`
-  register through a far column's grant into another input's head key,
-  and the tree's spread adds to it: at the global route the launching
-  register's clock came 151 ps after the capturing one's. An allocator in
-  which every column arbitrates every output from its own copies was no
-  better at the tree (`runs/eighth_pass.rst`) and is not taken. The PHY
-  isolation copies' paths to the south PHY outputs (-49.6 ps) and the
-  sent registers' paths into the tiles' inbound link registers are the
-  next classes.
-- Top hold: -22.7 ps at FF in `func` and -26.1 ps in `shift` by sign-off,
-  on `phy_tx_ready` into the tiles and on tile outputs into the spine's
-  FIFOs, after the ECO stage's 3,418 hold buffers; 615 endpoints were
-  left unbuffered for their setup slack.
-- The tile of the tenth pass's release run meets setup (+9.1 ps) and hold
-  (+5.9 ps) at every corner and its clock checks, and its scan enable pins
-  pass the slew limit. Its misses lie at one spot of the pack region near
-  (28.9, 64.1) um, where the ECO stage's route stopped on a pin without
-  access and routed again around it: 18 router markers with 3 shorts, one
-  lvs short joining four nets, and 4 drc markers; and 6 pins over the slew
-  limit (worst 0.3859 ns at a buffer's input ahead of 4 unpack context
-  registers). The ninth pass's tile had its 11 markers in the same region.
-- The ninth pass's top was balanced against the tile's clock-tree-stage
-  views, 12.0 ps short of the routed tile's latency at SS.
+- Top setup: -184.1 ps at SS in `func` and `func_iso` by sign-off on the
+  release run's top, met at TT and FF. The worst paths run from the
+  request state in one spine column (output-stalled and head-advanced
+  flags, credit counters, discard flags) across the spine through another
+  column's grant into that column's input head select. With ideal clocks the data paths of the ninth
+  pass's top miss by 116.2 ps, and the tree adds about 80 ps. Registering
+  the request state in each column would leave each grant one column's
+  wire; by the plan's loop rules each such register deepens the input FIFO
+  and the reorder window by a word, and the latency (19 cycles against 24)
+  has room for one. That is an RTL change, with the setup split of
+  `runs/tenth_pass.rst` as its reason; no RTL changed in the tenth pass.
+- Top hold: -13.7 ps at FF in `func`, -11.1 ps in `func_iso`, -17.1 ps
+  in `shift` by sign-off, the worst paths of each corner from input ports, most
+  into the tiles (`phy3_rx_data[18]`, `phy0_tx_ready`); flat timing gives -43.3 ps at
+  FF, from a tile's crossbar output register into input 2's FIFO count,
+  whose clock comes 144 ps after the tile's there.
+- Top output setup: -38.8 ps at SS on 8 of 1,040 outputs
+  (`u_tile_7/phy_tx_valid` to `phy7_tx_valid`).
+- Top slew: 109 pins over the limit at SS, worst 0.7306 ns on the far
+  loads of two allocator nets whose drivers the ECO stage sized up to
+  INVx8 while the wire set the loads' slew; the slew edits buffer a net
+  only once its driver is the strongest of its kind, which four rounds did
+  not reach. One output is over its capacitance limit. Top clocks: one
+  register clock pin at 66.6 ps against 60, and the config decoder's port
+  registers skewed by 63.1 ps against 47.05.
+- Tile: setup (+9.1 ps) and hold (+5.9 ps) are met at every corner and
+  the clock checks pass. Its misses lie at one spot of the pack region
+  near (28.9, 64.1) um, where the ECO stage's route stopped on a pin
+  without access, released the nets around it, and ran out of passes: 18
+  router markers with 3 shorts, one lvs short joining four nets, and 4
+  drc markers, which the 31-pass route of `73079db` removed on a copy of
+  the same database. Six pins are over the slew limit (worst 0.3859 ns),
+  all on one net that was routed again for a hold buffer after the slew
+  edits had found it under their limit; only a buffer among its far loads
+  brings it under.
 - `scan_in` paths in the functional modes reach the first flop of a spine
   segment far from the west edge; the chains' order or a false path with a
   written reason is still to be decided.
@@ -382,19 +420,15 @@ were:
   inverse of its RTL register; the mapping that stores true values passes
   the check but leaves the tile unroutable at its frozen outline
   (`runs/third_pass.rst`).
-- Top IR by the own maps: VDD 2.957% against 2.1% on the ninth pass's
-  routed top, along the south channel, where no VDD bump lies over the
-  south row.
+- The top's own IR map of VDD passes at 1.900% on the release run's top,
+  0.2 points under the target, where the ninth pass's top gave 2.957%
+  with the same grid; the worst drop lies along the south edge in both,
+  and the cause of the difference was not analyzed.
 - The top's global route ends with overflow on the nets that cross the
-  south tiles (1,057 in the ninth pass), counted before the stage moves
+  south tiles (1,208 in the tenth pass), counted before the stage moves
   their guides to M7.
-- `make signoff`: the tenth pass's release run (clean clone of `10a867d`,
-  empty build folder) built both levels to GDS and ran the tile's sign-off
-  and own checks, but was stopped during the top's sign-off at the
-  session's end. The top's sign-off, flat timing at FF in `func_iso` and
-  the IR maps of both levels are still to run over that build folder; the
-  top's figures in the tables above, and the top's rows of
-  `signoff/pending`, are still the ninth pass's.
+- No `runs/signoff.csv` row is recorded at either level, since no layout
+  yet has figures meant to hold.
 - Every miss of the sign-off runs is a row in `signoff/pending`.
 
 ## Layout of the repository
