@@ -48,7 +48,7 @@ Each step's outcome is in ``build/make_signoff/*.status``:
      - stopped at the session's end, before the top's verdict; the same
        steps ran again over the build folder (next row)
    * - the same command over the same build folder, from ``af0e30d``
-     - 07:42 to 10:58 on 2026-12-23
+     - 07:42 to 10:42 on 2026-12-23
      - no stage ran again; tile sign-off ``SIGNOFF OPEN`` with 20 checks
        passed, scan shift and floorplan check passed again; top sign-off
        ``SIGNOFF FAIL`` with 21 checks passed (2 h 27 min on 11 cores);
@@ -330,7 +330,7 @@ again in the same clone, pulled to ``af0e30d``, at 07:42 UTC on
 2026-12-23. Between ``10a867d`` and ``af0e30d`` no stage source changed,
 so no stage ran again (``make -n tile-gds top-gds`` had nothing to do);
 the run repeated the tile's sign-off and own checks and ran the top's
-sign-off and own checks to their end. It finished at 10:58 UTC. Its step
+sign-off and own checks to their end. It finished at 10:42 UTC. Its step
 summary (``build/make_signoff/summary.txt``) lists every step as passed,
 since a step passes when its command ends without an error, and
 ``signoff run`` ends so with an open or failing verdict; the verdicts
@@ -474,9 +474,10 @@ fifth pass to 17, 17 and none at its eighth, 17 minutes in all, with setup
 +9.2 ps and hold +5.9 ps. ``73079db`` gives both levels' ECO routes up to
 31 passes. A second release run from ``73079db`` was started at 09:22 in a
 clean clone (``/var/cache/jird-vwr/release11``); its tile ECO route was
-stopped by the kernel's out-of-memory killer at 10:27, while the first run's
-top sign-off and IR maps held 30 GB, and it was started again at 10:58,
-after the first run had ended.
+stopped by the kernel's out-of-memory killer at about 10:27 (the route at
+19.7 GB), while the first run's top sign-off (about 15 GB) and IR maps ran
+beside it, and it was started again at 10:46, after the first run had
+ended.
 
 The tile's slew misses
 ----------------------

@@ -176,7 +176,7 @@ to GDS against the routed tile's views. The run was stopped at 07:20 UTC
 during the top's sign-off, at the end of its first session. The same
 command over the same build folder, in the same clone pulled to `af0e30d`
 (no stage source changed), ran again from 07:42: no stage ran again, and
-both sign-offs and every own check ran to their end by 10:58 UTC. So both
+both sign-offs and every own check ran to their end by 10:42 UTC. So both
 levels have their routed database and GDS from `make signoff`, and every
 check of both sign-offs and every own check reported on them.
 
@@ -205,7 +205,7 @@ A second release run, from `73079db` (the ECO stage's route with up to 31
 passes at both levels), was started in another clean clone at 09:22 UTC on
 2026-12-23. Its tile's ECO route was stopped by the kernel's out-of-memory
 killer while the first run's top sign-off and IR maps ran beside it; it
-was started again at 10:58, and its outcome is not part of these figures.
+was started again at 10:46, and its outcome is not part of these figures.
 
 ## RTL freeze
 
