@@ -319,8 +319,16 @@ request state (discard flags, credits, head valid) in each column, as the
 eighth pass did with the order keys, would leave each grant one column's
 wire; by the plan's loop rules each register so added deepens the input
 FIFO and the reorder window by a word, and the latency (19 cycles against
-24) has room for one. That is an RTL change for a later pass, with this
-report as its reason; this pass changed no RTL.
+24) has room for one. A copy of each such register in every column, loaded
+from the same next value as the original after the source column's own
+grant and late select, adds no cycle instead: the grants then read only
+their own column's registers, and the crossing follows the grant, ending at
+the copies' inputs, so that the fan-out buffers and the head select (197
+ps on this path) leave the crossing's cycle. The copies of every input's
+head valid, destination and key, of the credit flags and of the stalled
+and advanced flags come to about 1,300 registers, with a set of order
+comparators in each column. Either is an RTL change for a later pass, with
+this report as its reason; this pass changed no RTL.
 
 The release run's end
 ---------------------

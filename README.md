@@ -382,13 +382,23 @@ were:
   release run's top, met at TT and FF. The worst paths run from the
   request state in one spine column (output-stalled and head-advanced
   flags, credit counters, discard flags) across the spine through another
-  column's grant into that column's input head select. With ideal clocks the data paths of the ninth
-  pass's top miss by 116.2 ps, and the tree adds about 80 ps. Registering
-  the request state in each column would leave each grant one column's
-  wire; by the plan's loop rules each such register deepens the input FIFO
-  and the reorder window by a word, and the latency (19 cycles against 24)
-  has room for one. That is an RTL change, with the setup split of
-  `runs/tenth_pass.rst` as its reason; no RTL changed in the tenth pass.
+  column's grant into that column's input head select. With ideal clocks
+  the data paths of the ninth pass's top miss by 116.2 ps, and the tree
+  adds about 80 ps. Two RTL remedies are open, each with the setup split
+  of `runs/tenth_pass.rst` as its reason; no RTL changed in the tenth
+  pass. The request state registered in each column a cycle later is a
+  register inside the loop, which by the plan's loop rules deepens the
+  input FIFO and the reorder window by a word; the latency (19 cycles
+  against 24) has room for one. A copy in every column of each register
+  that a grant reads (head valid, destination and key of every input,
+  credit flags, stalled and advanced flags), loaded from the same next
+  value as the original, after the source column's own grant and late
+  select, adds no cycle: each grant then reads its own column's registers
+  only, and the crossing moves behind the grant, to the copies' inputs. On
+  the worst path of the ninth pass's top that takes the grant's fan-out
+  buffers and the head select (197 ps) out of the crossing's cycle and puts
+  the late select in; the copies cost about 1,300 registers and a set of
+  order comparators in each column.
 - Top hold: -13.7 ps at FF in `func`, -11.1 ps in `func_iso`, -17.1 ps
   in `shift` by sign-off, the worst paths of each corner from input ports, most
   into the tiles (`phy3_rx_data[18]`, `phy0_tx_ready`); flat timing gives -43.3 ps at
