@@ -4,9 +4,9 @@
 # twin where the level asks for it (eco_slew_vt_first) and the driver is LVT,
 # else a driver of the same
 # function with at least twice the drive, or, where its driver is already the
-# strongest of its kind, a buffer placed among the loads over the limit that
-# drives them alone (the wire's resistance, not the driver, then sets their
-# slew).
+# strongest of its kind or its loads see more than twice the driver's own
+# slew, a buffer placed among the loads over the limit that drives them alone
+# (the wire's resistance, not the driver, then sets their slew).
 proc drive_variants {master_name} {
   global dont_use
   if {![regexp {^(.*x)\d+(p\d+)?f?(_ASAP7_75t_.+)$} $master_name -> stem fraction tail]} {
@@ -121,12 +121,30 @@ for {set round 1} {$round <= 4} {incr round} {
   dict for {driver_name net_name} $drivers {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver_name]]]
     set master_name [[$inst getMaster] getName]
+    # Where the worst load over the limit sees more than twice the driver's
+    # own slew, the wire's resistance sets it, and neither a twin nor a
+    # stronger driver brings it under: the net gets a buffer among those
+    # loads. On the tenth pass's top, two allocator nets went from INVx1 to
+    # an SLVT INVx8 in four rounds, and their far loads stayed at 0.73 ns.
+    # With this rule, on the same routed database, the pins over the limit
+    # after the edits fell from 14 (worst 736 ps) to 3 (339 ps), with 37
+    # buffers in place of 13, on the wires of the old nets and the estimates
+    # of the new ones; its route was not run to its end.
+    set driver_slew [get_property [get_pins $driver_name] slew_max]
+    set load_slew 0.0
+    foreach pin [dict get $slow_loads $driver_name] {
+      set value [get_property $pin slew_max]
+      if {$value > $load_slew} {
+        set load_slew $value
+      }
+    }
+    set wire_bound [expr {$load_slew > 2.0 * $driver_slew}]
     # An LVT driver first becomes its SLVT twin, which has the same footprint
     # and pins, so that it keeps its place and its wires. A driver sized up
     # instead moves on legalization, and its net is routed again: on the
     # eighth pass's tile the scan enable buffers that were sized so came out
     # of the new route at up to 0.379 ns on their loads.
-    if {$slew_vt_first && [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin] &&
+    if {!$wire_bound && $slew_vt_first && [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin] &&
         [vt_twin_allowed $twin]} {
       $inst swapMaster [[ord::get_db] findMaster $twin]
       incr slvt_count
@@ -136,7 +154,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set drive [drive_strength $master_name]
     set choice ""
-    foreach variant [drive_variants $master_name] {
+    foreach variant [expr {$wire_bound ? {} : [drive_variants $master_name]}] {
       lassign $variant name variant_drive
       if {$variant_drive > $drive} {
         set choice $variant
@@ -163,7 +181,8 @@ for {set round 1} {$round <= 4} {incr round} {
       lassign [pin_centroid $loads] x y
       insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] -load_pins $loads \
         -location [list $x $y] -buffer_name slew_buffer_$buffered -net_name slew_buffer_net_$buffered
-      puts "slew repair: $net_name buffered at ($x, $y) for [llength $loads] loads, its driver [$inst getName] is $master_name"
+      puts [format "slew repair: %s buffered at (%s, %s) for %d loads, its driver %s is %s (%.1f ps at the driver, %.1f ps at the worst load)" \
+        $net_name $x $y [llength $loads] [$inst getName] $master_name $driver_slew $load_slew]
     }
   }
 }

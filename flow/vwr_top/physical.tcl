@@ -264,7 +264,12 @@ set eco_setup_rounds 2
 set eco_setup_path_count 200
 set eco_setup_stage_delay 35
 set eco_setup_margin 0
-set eco_hold_rounds 3
+# Six rounds of hold buffers: in the tenth pass three left -22.1 ps on the
+# stage's estimate (-51.6, -33.6 and -22.1 ps after each round), and
+# sign-off then found -17.1 ps at FF on input ports into the tiles. On the
+# same database rounds four to six buffered 9 more inputs and left -14.8 ps;
+# the endpoints left then wait on their setup slack (under 25 ps).
+set eco_hold_rounds 6
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_hold_margin 5
 set eco_release_reach 0.5
