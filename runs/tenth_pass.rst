@@ -485,7 +485,69 @@ clean clone (``/var/cache/jird-vwr/release11``); its tile ECO route was
 stopped by the kernel's out-of-memory killer at about 10:27 (the route at
 19.7 GB), while the first run's top sign-off (about 15 GB) and IR maps ran
 beside it, and it was started again at 10:46, after the first run had
-ended.
+ended (below).
+
+The second release run's tile
+-----------------------------
+
+``make signoff`` in a clean clone of ``73079db`` with an empty build
+folder (``/var/cache/jird-vwr/release11``), started at 09:22 UTC and, after
+its tile ECO route had been killed, again at 10:46 over the same folder,
+built the tile to GDS and ran its sign-off and own checks. Its top layout
+was stopped at 12:05 during the top's clock tree, since ``1051350`` changes
+the ECO stage of both levels and that layout could not stand.
+
+Its synthesis gave the same 39,532 cells as the first run's, but the two
+netlists differ in their net names and connections (the first difference
+in ``1_synth.v`` is the D input of an ingress register, ``u_ingress.n744``
+against ``n740``), so the tile was placed and routed otherwise: the same
+sources in two clean clones gave two layouts. The cause was not found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first run (``10a867d``)
+     - second run (``73079db``)
+   * - detailed placement
+     - -2.0 ps, hold +1.5 ps
+     - +1.2 ps, hold +1.4 ps
+   * - global route
+     - -2.5 ps, hold +3.9 ps
+     - -13.3 ps, hold -3.3 ps
+   * - detailed route
+     - 10 markers
+     - 1 marker
+   * - ECO stage, before
+     - -2.6 ps, hold +0.3 ps
+     - -10.7 ps, hold -8.1 ps
+   * - ECO stage, edits
+     - 15 twins, 8 sized, 2 buffers; 9 setup swaps; 153 hold buffers
+     - 16 twins, 11 sized, 4 buffers; 7 setup swaps; 274 hold buffers
+   * - ECO stage's route
+     - stopped once on a pin without access, 102 nets released; 18
+       markers after its fifth and last pass
+     - stopped once on a pin without access, 97 nets released; 2,156,
+       137, 87, 1, 1 and 0 markers after its first six passes
+   * - after the ECO stage
+     - +9.2 ps, hold +5.9 ps
+     - -6.5 ps, hold +7.6 ps
+
+Sign-off of the second run's tile, ``-j 4``::
+
+    SIGNOFF FAIL vwr_tile (not signed off): 19 passed; failed: routing,
+      drc, lvs, slack, electrical; open: rtl, record
+
+routing, drc, lvs and electrical failed only because their pending rows,
+written for the first run's tile, had nothing left to cover: no router
+marker, no judged drc marker in the 36 windows drawn, no short, and no pin
+over the slew or capacitance limits. Those rows are removed. slack fails:
+setup -8.1 ps at SS in ``func`` on 8 of 25,281 endpoints, from the input
+``cfg_addr[1]`` into ``u_schedule.table_select[85]``, met at TT (+52.3
+ps) and FF (+74.1 ps) and in ``shift``; hold is met at every corner
+(+7.6 ps at FF). It has a row now. The own checks: scan shift 4 of 4
+chains agree, floorplan and pins pass, 60.4% of the core, SLVT 1.1% (541
+of 47,669 cells); power 8.69 mW at TT by sign-off.
 
 The tile's slew misses
 ----------------------
@@ -497,3 +559,42 @@ it, since the net was under 270 ps on the routed wires then; one of its
 loads got a hold buffer, the net was routed again, and came out at 0.3859
 ns. On the stage's database, its SLVT twin gives 0.3736 ns and an INVx6
 0.3525 ns, so only a buffer among the far loads brings it under the limit.
+
+The top's ECO stage with wire-bound slew buffers
+------------------------------------------------
+
+On the release run's top the slew edits took the drivers of two allocator
+nets, ``u_allocator.n782`` and ``n1135``, from INVx1 to an SLVT INVx8 in
+their four rounds, and the far loads stayed at 0.73 ns. ``1051350`` gives
+a net whose worst load over the limit sees more than twice its driver's own
+slew a buffer among those loads, in place of a twin or a stronger driver,
+and gives the top six rounds of hold buffers in place of three. The top's
+ECO stage with those files ran on a copy of the release run's routed top
+(``/var/cache/jird-vwr/exp_top``, from 10:51 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the edits, on the wires of the old nets
+     - release run
+     - trial
+   * - slew edits
+     - 83 SLVT twins, 57 sized, 13 buffers
+     - 52 SLVT twins, 22 sized, 37 buffers
+   * - pins over the slew limit after them
+     - 14, worst 736 ps (``u_allocator.n2561/C``)
+     - 3, worst 339 ps (``place36859/A``)
+   * - hold buffers
+     - 2,110 in three rounds, worst -22.1 ps
+     - 2,119 in six rounds, worst -14.8 ps; rounds four to six buffered
+       6, 2 and 1 inputs, and 296 endpoints wait on their setup slack
+       (under 25 ps)
+   * - setup after the edits
+     - -186.8 ps (TNS -202.7 ns)
+     - -186.8 ps (TNS -202.1 ns)
+
+The two allocator nets got their buffers only in the fourth round, after
+three sizings, since their INVx1 drivers were slow themselves. The trial's
+route was stopped by the out-of-memory killer at 11:10, while the
+second release run's tile ECO route ran beside it, so no routed or signed
+off figure stands for this change yet.

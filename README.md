@@ -124,6 +124,14 @@ removed; every other failing check is open on its row. lock is not
 applicable in the clone, which has no locked limits beside it; `signoff
 lock` in the working checkout gives LOCK PASS.
 
+The second release run's tile (`73079db`, `runs/tenth_pass.rst`),
+synthesized from the same sources to the same cells under other net names
+and so laid out otherwise, gave SIGNOFF FAIL with 19 checks passed: its
+routing, drc, lvs and electrical checks pass (they failed only on the rows
+written for the first run's tile, now removed), and slack fails by 8.1 ps
+at SS in `func` on 8 endpoints from the input `cfg_addr[1]`, with hold met.
+The tile rows of `signoff/pending` follow that tile.
+
 | check | tile (tenth pass, release run) | top (tenth pass, release run) |
 |---|---|---|
 | lock | see above | see above |
@@ -205,7 +213,10 @@ A second release run, from `73079db` (the ECO stage's route with up to 31
 passes at both levels), was started in another clean clone at 09:22 UTC on
 2026-12-23. Its tile's ECO route was stopped by the kernel's out-of-memory
 killer while the first run's top sign-off and IR maps ran beside it; it
-was started again at 10:46, and its outcome is not part of these figures.
+was started again at 10:46 over the same folder, built the tile to GDS and
+ran its sign-off and own checks (next section), and was stopped at 12:05
+during the top's clock tree, since `1051350` changes both levels' ECO
+stage.
 
 ## RTL freeze
 
@@ -374,7 +385,14 @@ were:
   (`73079db`); the release run's routes had stopped at the full route's
   five, with 18 markers in the tile and 1 at the top. On a copy of the
   release run's routed tile the stage then reached no marker at its eighth
-  pass. No layout with this change has been signed off yet.
+  pass, and the second release run's tile, built with it, passes routing,
+  drc and lvs.
+- The ECO stage's slew edits give a net whose worst load over the limit
+  sees more than twice its driver's slew a buffer among those loads, and
+  the top gets six rounds of hold buffers (`1051350`). On the release
+  run's routed top the pins over the limit after the edits fell from 14
+  (worst 736 ps) to 3 (339 ps); no routed layout with this change has been
+  signed off yet.
 
 ## Open items
 
@@ -408,21 +426,22 @@ were:
   (`u_tile_7/phy_tx_valid` to `phy7_tx_valid`).
 - Top slew: 109 pins over the limit at SS, worst 0.7306 ns on the far
   loads of two allocator nets whose drivers the ECO stage sized up to
-  INVx8 while the wire set the loads' slew; the slew edits buffer a net
-  only once its driver is the strongest of its kind, which four rounds did
-  not reach. One output is over its capacitance limit. Top clocks: one
+  INVx8 while the wire set the loads' slew; the slew edits then buffered
+  a net only once its driver was the strongest of its kind, which four
+  rounds did not reach (changed in `1051350`, not yet signed off). One output is over its capacitance limit. Top clocks: one
   register clock pin at 66.6 ps against 60, and the config decoder's port
   registers skewed by 63.1 ps against 47.05.
-- Tile: setup (+9.1 ps) and hold (+5.9 ps) are met at every corner and
-  the clock checks pass. Its misses lie at one spot of the pack region
-  near (28.9, 64.1) um, where the ECO stage's route stopped on a pin
-  without access, released the nets around it, and ran out of passes: 18
-  router markers with 3 shorts, one lvs short joining four nets, and 4
-  drc markers, which the 31-pass route of `73079db` removed on a copy of
-  the same database. Six pins are over the slew limit (worst 0.3859 ns),
-  all on one net that was routed again for a hold buffer after the slew
-  edits had found it under their limit; only a buffer among its far loads
-  brings it under.
+- Tile: the second release run's tile (`73079db`) passes routing, drc,
+  lvs, electrical and clocks, and misses setup by 8.1 ps at SS on 8
+  endpoints from the input `cfg_addr[1]`; the first run's tile met setup
+  (+9.1 ps) and hold, but left 18 router markers, an lvs short and 4 drc
+  markers at one spot where the ECO stage's route had run out of passes,
+  and 6 pins over the slew limit on one net routed again for a hold
+  buffer after the slew edits had found it under their limit.
+- The tile's synthesis is not repeatable across clean clones: the two
+  release runs' netlists have the same 39,532 cells under other net names
+  and connections, and their layouts differ (setup after the ECO stage
+  +9.2 ps in one, -6.5 ps in the other). The cause was not found.
 - `scan_in` paths in the functional modes reach the first flop of a spine
   segment far from the west edge; the chains' order or a false path with a
   written reason is still to be decided.
