@@ -29,6 +29,10 @@ column:
   `signoff run signoff/vwr_top.toml -j 11`, every check in `func`,
   `func_iso` and `shift` at SS, TT and FF, and the top's own checks to
   their end (`runs/tenth_pass.rst`).
+- **Tenth pass, second release run, tile**: `make signoff` in a clean
+  clone of `73079db` with an empty build folder: the tile to GDS, its
+  views, sign-off (`-j 4`), scan shift and floorplan check; the top's
+  layout was stopped (`runs/tenth_pass.rst`).
 - **Tenth pass, top drc**: `signoff run signoff/vwr_top.toml --only drc
   -j 5` on the ninth pass's routed top (`runs/tenth_pass.rst`).
 - **Ninth pass, tile**: the tile built again from synthesis in an empty
@@ -71,8 +75,8 @@ column:
   (`runs/tile_second_pass.rst`), the last run of that kind.
 - **Eighth pass, function**: `make bench` and `make mutants` on commit
   `442f865`, with the order key copies (`runs/eighth_pass.rst`).
-- **CI**: `.ci/run` on clean clones of commits `31f296e` and `cea7e7f` (13 of 13 steps
-  passed; later commits change records only), which runs the top's bench, coverage and
+- **CI**: `.ci/run` on clean clones of commits `4ed477e` and `1051350` (13 of 13 steps
+  passed in each; later commits change records and pending rows only), which runs the top's bench, coverage and
   mutants through `signoff`, the four-state and isolation simulations with
   their bad inputs, the tile's flow to global placement with its checks,
   and the early sign-off of both levels.
@@ -92,8 +96,8 @@ it.
 | tile setup at placement | within 47 ps of 941 ps | -2.0 ps, hold +1.5 ps | tenth pass, release run |
 | tile after the clock tree | setup and hold met | setup -0.4 ps, hold +4.9 ps | tenth pass, release run |
 | tile global route | no overflow | 0 overflow, setup -2.5 ps (TNS -2.5 ps), hold +3.9 ps, 580.8 mm of wire | tenth pass, release run |
-| tile detailed route | no marker | 10 markers after the router's passes (no short), 34 minutes; 18 after the ECO stage's route, 3 of them shorts, 17 in one spot on the pack fence's north edge | tenth pass, release run |
-| tile timing, routed and extracted | setup and hold met at every corner | met: after the ECO stage, by sign-off, setup +9.1 ps and hold +5.9 ps at every corner in both modes; the flow's own +9.2 ps and +5.9 ps, and -2.6 ps and +0.3 ps before the stage | tenth pass, release run |
+| tile detailed route | no marker | 10 markers after the router's passes (no short), 34 minutes; 18 after the ECO stage's route, 3 of them shorts, 17 in one spot on the pack fence's north edge. The second release run's tile (`73079db`): 1 after the router's passes, none after the ECO stage's route, routing, drc and lvs pass by sign-off | tenth pass, release run and second release run |
+| tile timing, routed and extracted | setup and hold met at every corner | met: after the ECO stage, by sign-off, setup +9.1 ps and hold +5.9 ps at every corner in both modes; the flow's own +9.2 ps and +5.9 ps, and -2.6 ps and +0.3 ps before the stage ; the second release run's tile (`73079db`) misses setup by 8.1 ps at SS on 8 endpoints from `cfg_addr[1]`, hold +7.6 ps | tenth pass, release run and second release run |
 | tile cells | about 27,000 | 39,532 synthesized, 47,776 after the ECO stage with taps, hold and slew buffers | tenth pass, release run, `make tile-check`, `runs/window_depth.rst` |
 | tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 60.4% of the core after the ECO stage | tenth pass, release run, `make tile-check` |
 | SLVT share | at most 32% at each level | tile 1.4% after its ECO stage; top 2.10% after its ECO stage | tenth pass, release run, `make tile-check` and the top's ECO report |
@@ -106,7 +110,7 @@ it.
 | top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
 | scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the release run's tile and 32 of 32 on its routed top (tenth pass), as on the ninth pass's | `make scan-sim-tile scan-sim-top` |
-| reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the tenth pass's release run and in the CI run on `cea7e7f` | `make xsim-reset` |
+| reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the tenth pass's release run and in the CI runs on `4ed477e` and `1051350` | `make xsim-reset` |
 | isolation | no unknown past a clamp with the south row unknown | pass on the release run's routed top (tenth pass): 1,227 clamp outputs defined, north ports pass 16 frames each | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
 | static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, fed where the top's grid reaches it: the own maps give VDD 0.261% and VSS 0.280% at 21.70 mW, and sign-off's ir passes; top, routed: the own maps give VDD 1.900%, VDD_SW 1.671% and VSS 1.529%, worst along the south edge, and sign-off's ir gives VDD 1.329%, VDD_SW 0.77%, VSS 0.803%. The ninth pass's top gave VDD 2.957% by the own maps, a miss | tenth pass, release run (`runs/tenth_pass.rst`), `make ir-tile ir-top` |
 
