@@ -596,5 +596,11 @@ ECO stage with those files ran on a copy of the release run's routed top
 The two allocator nets got their buffers only in the fourth round, after
 three sizings, since their INVx1 drivers were slow themselves. The trial's
 route was stopped by the out-of-memory killer at 11:10, while the
-second release run's tile ECO route ran beside it, so no routed or signed
-off figure stands for this change yet.
+second release run's tile ECO route ran beside it. Run again alone from
+11:50, the stage stopped once on a pin without access
+(``u_allocator.port[6].source[6].count[2]_reg/SI``), released 92 nets,
+and its route then went from 9,728 markers to 708, 416, 22, 1, 1 and none
+at its seventh pass (37 minutes, peak 24.2 GB). After the route the
+stage's extracted timing reads setup -185.5 ps (TNS -203.3 ns) and hold
+-14.5 ps, against -184.1 ps and -14.7 ps in the release run. Neither the
+slew on the new wires nor sign-off was run on this database.

@@ -395,8 +395,9 @@ were:
   sees more than twice its driver's slew a buffer among those loads, and
   the top gets six rounds of hold buffers (`1051350`). On the release
   run's routed top the pins over the limit after the edits fell from 14
-  (worst 736 ps) to 3 (339 ps); no routed layout with this change has been
-  signed off yet.
+  (worst 736 ps) to 3 (339 ps), and the stage's route on that trial ended
+  with no marker (setup -185.5 ps, hold -14.5 ps); no layout with this
+  change has been signed off yet.
 
 ## Open items
 
