@@ -42,16 +42,25 @@ endef
 MESSAGES := messages.m
 PIPELINE := pipeline.m
 ABSENT := ABSENCE=true CYCLES=3 FIRST_LOW=1 SECOND_LOW=2 LENGTH_LAST=1
+START := BRING_UP=true CYCLES=3 LATE_LAST=1
+AHEAD := SKIP_CYCLE=true CYCLES=3 LATE_LAST=1
 
 $(eval $(call run,messages_any,$(MESSAGES),,pass))
 $(eval $(call run,messages_key_order,$(MESSAGES),KEY_ORDER=true,pass))
 $(eval $(call run,messages_commit,$(MESSAGES),CHANGE_TABLES=true RENEWED_LAST=5,pass))
 $(eval $(call run,messages_absent,$(MESSAGES),$(ABSENT),pass))
-$(eval $(call run,messages_absent_as_written,$(MESSAGES),$(ABSENT) HOLD_UNTIL_HEARD=false STALE_ANY_QUEUE=false,deadlock))
-$(eval $(call run,messages_absent_heard_only,$(MESSAGES),$(ABSENT) STALE_ANY_QUEUE=false,deadlock))
-$(eval $(call run,messages_absent_stale_only,$(MESSAGES),$(ABSENT) HOLD_UNTIL_HEARD=false,deadlock))
+$(eval $(call run,messages_absent_as_written,$(MESSAGES),$(ABSENT) PROGRESS=false HOLD_UNTIL_HEARD=false STALE_ANY_QUEUE=false,deadlock))
+$(eval $(call run,messages_absent_heard_only,$(MESSAGES),$(ABSENT) PROGRESS=false STALE_ANY_QUEUE=false,deadlock))
+$(eval $(call run,messages_absent_stale_only,$(MESSAGES),$(ABSENT) PROGRESS=false HOLD_UNTIL_HEARD=false,deadlock))
+$(eval $(call run,messages_absent_progress_no_hold,$(MESSAGES),$(ABSENT) HOLD_UNTIL_HEARD=false,pass))
+$(eval $(call run,messages_bring_up,$(MESSAGES),$(START),pass))
+$(eval $(call run,messages_bring_up_heard_by_word,$(MESSAGES),$(START) HEARD_AT_COMMIT=false,entry skipped while its source was present throughout))
+$(eval $(call run,messages_skip,$(MESSAGES),$(AHEAD),pass))
+$(eval $(call run,messages_skip_no_progress,$(MESSAGES),$(AHEAD) PROGRESS=false,deadlock))
+$(eval $(call run,messages_skip_progress_equal,$(MESSAGES),$(AHEAD) PROGRESS_EQUAL_SKIPS=true,a progress word skipped a frame that can still arrive))
 
-$(eval $(call run,pipeline_checks,$(PIPELINE),,pass))
+$(eval $(call run,pipeline_checks_d0,$(PIPELINE),ROUTE_LAST=0,pass))
+$(eval $(call run,pipeline_checks_d1,$(PIPELINE),ROUTE_LOW=1,pass))
 $(eval $(call run,pipeline_stream_w4,$(PIPELINE),STREAM=true W=4,pass))
 $(eval $(call run,pipeline_stream_w6,$(PIPELINE),STREAM=true W=6,pass))
 $(eval $(call run,pipeline_stream_w3,$(PIPELINE),STREAM=true W=3,invariant "one source streams at full rate" failed))

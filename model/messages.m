@@ -19,8 +19,15 @@ const
   CHANGE_TABLES : false;
   RENEWED_LAST : 0;
   FIRST_LOW : 0;
+  FIRST_LAST : 2;
   SECOND_LOW : 0;
   LENGTH_LAST : 2;
+  HEARD_AT_COMMIT : true;
+  BRING_UP : false;
+  SKIP_CYCLE : false;
+  PROGRESS : true;
+  PROGRESS_EQUAL_SKIPS : false;
+  LATE_LAST : 0;
 
 type
   src_t : 0..NSRC-1;
@@ -30,7 +37,7 @@ type
   frame_t : 0..MAXF-1;
   idx_t : 0..3;
   len_t : 1..2;
-  slot_t : 0..7;
+  slot_t : 0..8;
   cfg_t : 0..1;
   entry_t : 0..NENT;
 
@@ -56,16 +63,23 @@ type
 var
   plan : array [cfg_t] of array [src_t] of plan_t;
   length : array [src_t] of len_t;
+  late : boolean;
   rx_table : array [cfg_t] of array [dst_t] of array [0..NENT-1] of rx_entry_t;
 
   absent : array [src_t] of boolean;
   went_absent : boolean;
   rejoined : boolean;
+  skip_done : boolean;
+  skip_src : src_t;
+  skip_seg : seg_t;
 
   send_done : array [src_t] of boolean;
   send_seg : array [src_t] of seg_t;
   send_frame : array [src_t] of frame_t;
   send_idx : array [src_t] of idx_t;
+  head_seen : array [src_t] of boolean;
+  head_seg : array [src_t] of seg_t;
+  head_frame : array [src_t] of frame_t;
 
   fifo : array [src_t] of array [0..FIFO_WORDS-1] of word_t;
   fifo_count : array [src_t] of 0..FIFO_WORDS;
@@ -87,6 +101,7 @@ var
   last_slot : array [dst_t] of slot_t;
   last_src : array [dst_t] of src_t;
   released : array [src_t] of array [seg_t] of array [frame_t] of boolean;
+  missed : array [src_t] of array [seg_t] of array [frame_t] of boolean;
 
 -- keys
 
@@ -119,9 +134,18 @@ begin
   return (TAG0 + seg) % TAGS;
 end;
 
-function frame_slot(s : src_t; f : frame_t) : slot_t;
+function tag_seg(t : tag_t) : seg_t;
 begin
-  if f = 0 then return 0; else return length[s] + 2; endif;
+  return (t + TAGS - TAG0) % TAGS;
+end;
+
+-- a late south source starts its cycle with a frame to another port,
+-- outside the model, so that its first frame here follows both of source 0
+function frame_slot(s : src_t; f : frame_t) : slot_t;
+var first : slot_t;
+begin
+  if late & s = SOUTH then first := 4; else first := 0; endif;
+  if f = 0 then return first; else return first + length[s] + 2; endif;
 end;
 
 function word_dst(s : src_t; w : word_t) : dst_t;
@@ -139,6 +163,18 @@ begin
   return frame_slot(s, w.frame);
 end;
 
+function skipped_cycle(s : src_t; seg : seg_t) : boolean;
+begin
+  return skip_done & s = skip_src & seg = skip_seg;
+end;
+
+-- frames of the slot plan that are sent and listed
+function listed(s : src_t; seg : seg_t; f : frame_t) : boolean;
+begin
+  return f < plan[seg_cfg(seg)][s].count & !(BRING_UP & seg = 0) &
+         !skipped_cycle(s, seg);
+end;
+
 -- receive tables from the slot plans
 
 procedure build_table(c : cfg_t; d : dst_t);
@@ -148,7 +184,9 @@ begin
   for p : slot_t do
     for s : src_t do
       for f : frame_t do
-        if f < plan[c][s].count & plan[c][s].dst[f] = d & frame_slot(s, f) = p then
+        -- nothing is sent before the bring-up commit
+        if !(BRING_UP & c = 0) & f < plan[c][s].count & plan[c][s].dst[f] = d &
+           frame_slot(s, f) = p then
           rx_table[c][d][n].valid := true;
           rx_table[c][d][n].src := s;
           rx_table[c][d][n].slot := p;
@@ -180,6 +218,19 @@ begin
   return rx_table[active[d]][d][entry[d]].slot;
 end;
 
+function entry_frame(d : dst_t) : frame_t;
+var s : src_t; c : cfg_t;
+begin
+  s := entry_src(d);
+  c := active[d];
+  for f : frame_t do
+    if f < plan[c][s].count & plan[c][s].dst[f] = d & frame_slot(s, f) = entry_slot(d) then
+      return f;
+    endif;
+  endfor;
+  error "entry lists no frame of the plan";
+end;
+
 -- crossbar and queues
 
 function eligible(d : dst_t; s : src_t) : boolean;
@@ -200,6 +251,13 @@ begin
   return true;
 end;
 
+procedure note_head(s : src_t);
+begin
+  head_seen[s] := true;
+  head_seg[s] := fifo[s][0].seg;
+  head_frame[s] := fifo[s][0].frame;
+end;
+
 procedure pop_fifo(s : src_t);
 begin
   for i : 0..FIFO_WORDS-2 do
@@ -207,6 +265,21 @@ begin
   endfor;
   undefine fifo[s][FIFO_WORDS-1];
   fifo_count[s] := fifo_count[s] - 1;
+  if fifo_count[s] > 0 then note_head(s); endif;
+end;
+
+-- words of the frame wait in the input fifo or are still to be sent
+function can_arrive(s : src_t; seg : seg_t; f : frame_t) : boolean;
+begin
+  for i : 0..FIFO_WORDS-1 do
+    if i < fifo_count[s] & fifo[s][i].seg = seg & fifo[s][i].frame = f then
+      return true;
+    endif;
+  endfor;
+  if absent[s] | send_done[s] | skipped_cycle(s, seg) then
+    return false;
+  endif;
+  return send_seg[s] < seg | (send_seg[s] = seg & send_frame[s] <= f);
 end;
 
 procedure pop_queue(d : dst_t; s : src_t);
@@ -247,8 +320,13 @@ begin
 end;
 
 procedure skip_entry(d : dst_t);
+var s : src_t; seg : seg_t;
 begin
-  assert went_absent & entry_src(d) = SOUTH "entry skipped while its source was present throughout";
+  s := entry_src(d);
+  seg := tag_seg(expected[d]);
+  assert (went_absent & s = SOUTH) | skipped_cycle(s, seg)
+    "entry skipped while its source was present throughout";
+  missed[s][seg][entry_frame(d)] := true;
   entry[d] := entry[d] + 1;
 end;
 
@@ -271,9 +349,11 @@ begin
   return result;
 end;
 
-ruleset first : FIRST_LOW..2; second : SECOND_LOW..5; renewed : 0..RENEWED_LAST; l1 : 1..LENGTH_LAST do
+ruleset first : FIRST_LOW..FIRST_LAST; second : SECOND_LOW..5; renewed : 0..RENEWED_LAST;
+        l1 : 1..LENGTH_LAST; l : 0..LATE_LAST do
 startstate "plans"
 begin
+  late := l = 1;
   if first = 0 then
     plan[0][0] := plan_of(0);
   else
@@ -293,28 +373,36 @@ begin
   endfor;
 
   for s : src_t do
-    absent[s] := false;
+    absent[s] := BRING_UP & s = SOUTH;
     send_done[s] := false;
-    send_seg[s] := 0;
+    if BRING_UP then send_seg[s] := 1; else send_seg[s] := 0; endif;
     send_frame[s] := 0;
     send_idx[s] := 0;
     undefine fifo[s];
     fifo_count[s] := 0;
+    head_seen[s] := false;
+    undefine head_seg[s];
+    undefine head_frame[s];
     for seg : seg_t do
       for f : frame_t do
         released[s][seg][f] := false;
+        missed[s][seg][f] := false;
       endfor;
     endfor;
   endfor;
   went_absent := false;
   rejoined := false;
+  skip_done := false;
+  undefine skip_src;
+  undefine skip_seg;
 
   for d : dst_t do
     for s : src_t do
       undefine queue[d][s];
       queue_count[d][s] := 0;
       credit[d][s] := W;
-      heard[d][s] := true;
+      -- a window leaves reset while the south row is still absent
+      heard[d][s] := !absent[s];
     endfor;
     expected[d] := TAG0;
     entry[d] := 0;
@@ -343,6 +431,7 @@ begin
   fifo[s][fifo_count[s]].frame := send_frame[s];
   fifo[s][fifo_count[s]].idx := send_idx[s];
   fifo_count[s] := fifo_count[s] + 1;
+  if fifo_count[s] = 1 then note_head(s); endif;
   if send_idx[s] < length[s] + 1 then
     send_idx[s] := send_idx[s] + 1;
   else
@@ -358,6 +447,18 @@ begin
       endif;
     endif;
   endif;
+end;
+
+-- a source one cycle ahead
+rule "skip a cycle"
+  SKIP_CYCLE & !skip_done & !absent[s] & !send_done[s] &
+  send_frame[s] = 0 & send_idx[s] = 0 & send_seg[s] + 1 < CYCLES
+==>
+begin
+  skip_done := true;
+  skip_src := s;
+  skip_seg := send_seg[s];
+  send_seg[s] := send_seg[s] + 1;
 end;
 endruleset;
 
@@ -381,8 +482,10 @@ endruleset;
 
 ruleset d : dst_t do
 
+-- at bring-up the tables are committed after the south row is present
 rule "next cycle"
-  mode[d] = WAITING & !entry_valid(d)
+  mode[d] = WAITING & !entry_valid(d) &
+  !(BRING_UP & expected[d] = TAG0 & absent[SOUTH])
 ==>
 begin
   if expected[d] = (TAG0 + CYCLES - 1) % TAGS then
@@ -393,6 +496,11 @@ begin
     -- commit tag is TAG1
     if expected[d] = TAG1 then
       active[d] := 1;
+      if HEARD_AT_COMMIT then
+        for s : src_t do
+          if !absent[s] then heard[d][s] := true; endif;
+        endfor;
+      endif;
     endif;
   endif;
 end;
@@ -410,6 +518,28 @@ rule "skip unheard source"
   queue_count[d][entry_src(d)] = 0
 ==>
 begin
+  skip_entry(d);
+end;
+
+-- an output that grants nothing sends its window the key of an input's head
+-- frame, so the window may skip on any head key that the source has shown
+-- since it was last absent
+rule "skip on progress word"
+  PROGRESS & mode[d] = WAITING & entry_valid(d) & !absent[entry_src(d)] &
+  queue_count[d][entry_src(d)] = 0 & head_seen[entry_src(d)] &
+  (key_less(expected[d], entry_slot(d), entry_src(d),
+            seg_tag(head_seg[entry_src(d)]),
+            frame_slot(entry_src(d), head_frame[entry_src(d)]), entry_src(d)) |
+   PROGRESS_EQUAL_SKIPS &
+   expected[d] = seg_tag(head_seg[entry_src(d)]) &
+   entry_slot(d) = frame_slot(entry_src(d), head_frame[entry_src(d)]))
+==>
+var s : src_t; seg : seg_t; f : frame_t;
+begin
+  s := entry_src(d);
+  seg := tag_seg(expected[d]);
+  f := entry_frame(d);
+  assert !can_arrive(s, seg, f) "a progress word skipped a frame that can still arrive";
   skip_entry(d);
 end;
 
@@ -517,6 +647,9 @@ begin
   send_done[SOUTH] := true;
   undefine fifo[SOUTH];
   fifo_count[SOUTH] := 0;
+  head_seen[SOUTH] := false;
+  undefine head_seg[SOUTH];
+  undefine head_frame[SOUTH];
   for d : dst_t do
     undefine queue[d][SOUTH];
     queue_count[d][SOUTH] := 0;
@@ -535,7 +668,7 @@ end;
 
 ruleset t : 0..CYCLES-1 do
 rule "south rejoins"
-  absent[SOUTH] & !rejoined
+  absent[SOUTH] & !rejoined & (!BRING_UP | t = 1)
 ==>
 begin
   absent[SOUTH] := false;
@@ -574,7 +707,13 @@ invariant "credits within 0 to W and conserved"
 invariant "every frame of a present source is released once"
   all_finished() ->
   forall s : src_t do forall seg : 0..CYCLES-1 do forall f : frame_t do
-    (f >= plan[seg_cfg(seg)][s].count | released[s][seg][f] | (went_absent & s = SOUTH))
+    (!listed(s, seg, f) | released[s][seg][f] | (went_absent & s = SOUTH))
+  endforall endforall endforall;
+
+invariant "every frame of a skipped cycle is counted missed"
+  all_finished() ->
+  forall s : src_t do forall seg : 0..CYCLES-1 do forall f : frame_t do
+    (!skipped_cycle(s, seg) | f >= plan[seg_cfg(seg)][s].count | missed[s][seg][f])
   endforall endforall endforall;
 
 invariant "key order grant is well defined"

@@ -11,6 +11,8 @@ const
   STREAM : false;
   WARMUP : 8;
   WAIT : true;
+  ROUTE_LOW : 0;
+  ROUTE_LAST : 1;
 
 type
   src_t : 0..NSRC-1;
@@ -418,7 +420,8 @@ begin
 end;
 
 -- destination 0 takes the first frame of source 0, by symmetry
-ruleset r00 : 0..0; r01 : dst_t; r02 : dst_t; r10 : dst_t; r11 : dst_t; r12 : dst_t do
+ruleset r00 : 0..0; r01 : dst_t; r02 : dst_t; r10 : ROUTE_LOW..ROUTE_LAST; r11 : dst_t;
+        r12 : dst_t do
 startstate "routes"
 begin
   route[0][0] := r00;
