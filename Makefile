@@ -24,6 +24,7 @@ include flow/flow.mk
 include scripts/xsim/rules.mk
 include scripts/scan_sim/rules.mk
 include scripts/ir/rules.mk
+include scripts/clamp_check/rules.mk
 
 ci:
 	bash scripts/ci.sh

@@ -337,9 +337,11 @@ Bench runs are named by their ``+test`` argument.
        because the south inputs are in reset whenever the south row is absent.
        Found by the bench writer.
      - minor
-     - Open. The bench allows for the first case by running one table with tx
-       held ready first. The counters of inputs 4 to 7 are kept for symmetry.
-     - ``test=credits``.
+     - A window also counts every present source as heard when it takes a
+       receive table, so after the in-step start it waits for every listed
+       source (Jird-VWR interface, section Switched domain). The counters of
+       inputs 4 to 7 are kept for symmetry.
+     - ``test=bringup``, ``test=credits``.
    * - R24
      - The isolation registers are kept off the chains but still clock during
        shift, and they load from ``global_rst_n_reg`` and

@@ -115,16 +115,16 @@ its own: its sources and destinations are numbered by the crossbar.
    * - ``xbar_in_data``, ``xbar_in_valid``
      - in
      - 128, 1
-     - inbound link word, defined only while ``xbar_in_valid`` is 1 (the
-       crossbar's output mux gives zero in a cycle that follows no grant).
-       The word is not a register output: it crosses the spine from its
-       source's sent register in the same cycle, and the valid bit and
-       source come from the output's grant register
+     - inbound link word, defined only while ``xbar_in_valid`` is 1. The
+       word is not a register output: it crosses the spine from its source's
+       sent register in the same cycle, or from the output's progress
+       register, and the valid bit and source come from the output's grant
+       and progress registers
    * - ``xbar_in_src``
      - in
      - 4
-     - source of the inbound word: port 0 to 7, or 8 for a configuration
-       response
+     - source of the inbound word: port 0 to 7, 8 for a configuration
+       response, or 9 for a progress word (section Crossbar)
    * - ``xbar_in_absent``
      - in
      - 8
@@ -316,14 +316,18 @@ config decoder instead of an output.
 Bits 31:0 of the data word hold the write data. A write has no response. A
 read returns one response word, which reaches tx of the requesting port between
 two frames (never inside a frame). The decoder ignores the packet's CRC word.
-It takes one packet at a time from the inputs, lowest input number first among
-those whose head is a configuration word, and holds a read until its response
-is delivered to the requesting port's response register. Writes to an absent
-tile are dropped. A read whose target is absent when it is issued, or becomes
-absent while the read waits, is answered with bit 124 set and data 0. A
-response is dropped if its requester was absent at any time after its packet
-was taken, and a packet being taken from an input that goes absent is
-abandoned. All bits of a response that are not listed are 0.
+It takes one packet at a time from the inputs and holds a read until its
+response is delivered to the requesting port's response register. When it is
+free, it takes the first present input whose head is a configuration word,
+counting upward from the input after the one it took last and wrapping from 7
+to 0. After reset the count starts at input 0. A packet at the head of an
+input FIFO therefore waits for at most seven packets of other inputs, each
+with its read's response. Writes to an absent tile are dropped. A read whose
+target is absent when it is issued, or becomes absent while the read waits, is
+answered with bit 124 set and data 0. A response is dropped if its requester
+was absent at any time after its packet was taken, and a packet being taken
+from an input that goes absent is abandoned. All bits of a response that are
+not listed are 0.
 
 Tile registers
 --------------
@@ -423,7 +427,11 @@ A write to a context that is in use is refused and counted in
 ``refused_writes``. A pack context is in use when an entry of the active slot
 table has kind data and selects it. An unpack context is in use when any valid
 entry of the active receive table selects it, including valid entries after
-the first invalid one. Counters count an event in the cycle after it.
+the first invalid one. It is also in use from the cycle after the window
+selects a frame under it until the last word of that frame has reached the
+output register of the unpack network. The header, the CRC word and the zeros
+of a closed frame count as words of the frame. Counters count an event in the
+cycle after it.
 
 The spine (target 8) holds one 16-bit counter for each input at 0x000 to 0x007:
 frames from that input discarded because their destination was absent. Each
@@ -442,9 +450,14 @@ Table writes go to the shadow copies. A write to the commit register with bit
   cycle tag equals the commit tag. That header and everything after it use the
   new table.
 * The receive table is copied from its shadow when the reorder window moves
-  its expected tag to the commit tag, after the last entry of the previous
-  cycle is finished and before the first frame of the commit tag is selected.
-  Frames of the previous tag are therefore all released under the old table.
+  its expected tag to the commit tag. The copy is made at the end of the cycle
+  after the one in which the window selects or skips the last entry of the
+  previous cycle, before the first frame of the commit tag is selected. Frames
+  of the previous tag are therefore all released under the old table. A frame
+  that is still on its way to tx when the table is copied keeps its unpack
+  context unchanged, because a write to that context is refused until the
+  frame's last word has reached the output register of the unpack network
+  (section Tile registers).
 
 A commit tag that the stream never reaches leaves the tables pending. A write
 to the commit register always replaces the tag. With bit 16 clear it leaves
@@ -467,6 +480,34 @@ A frame whose destination is absent when its header reaches the head of its
 input FIFO is discarded word by word at one word a cycle, to its end, without
 taking credit, and counted. A frame whose destination becomes absent while it
 is being sent is discarded from then to its end.
+
+An output that grants nothing in a cycle may send a progress word in the next
+cycle, on the same path as a granted word and with source 9. The word carries
+the order key of the head frame of one input, as it stood in the cycle without
+a grant, and that input's port.
+
+.. list-table:: Progress word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - cycle tag of the input's head frame
+   * - 20:16
+     - slot number of the input's head frame
+   * - 34:32
+     - the input's port
+
+All other bits are 0. Each output keeps a pointer of its own, which moves to
+the next input, from 7 back to 0, once in every cycle in which the output
+grants nothing. The output sends a progress word for the input that the
+pointer then names if that input is present and its head word is a header,
+data or CRC word of a frame. It sends nothing in that cycle for an empty FIFO,
+a configuration packet, or a discarded frame from its second discarded word
+on. A progress word takes no credit and changes no counter. It leaves after
+every word that the output granted before it. Since the keys of one source
+rise, every frame of that source that reaches the output after it has a key no
+smaller than the word's.
 
 Credits
 -------
@@ -572,11 +613,51 @@ credits returned, and counts it in ``stale_frames``. Such a frame can never be
 released, and left at the head of a full queue it would stop later frames of
 its source at the crossbar input, which another window may be waiting for.
 
-After the last entry, T rises by one (modulo 65536) and e returns to 0. After
-reset the window is not synchronized. It walks the entries as above, but a
-head header at entry e is taken only if its slot equals the entry's slot. T is
-then set to that header's tag. A header with another slot is discarded as
-stale. The window is synchronized from then on.
+A progress word (section Crossbar) can also show that an awaited frame will
+never come. It goes to no queue, to no response register and to no counter.
+The window keeps the latest progress word while it is synchronized, and drops
+it while its source is absent or once its tag comes before T. While the window
+waits at entry (T, p, s) with queue s empty, a kept progress word of source s
+whose tag and slot come after (T, p) makes the window skip the entry and count
+it in ``missed_frames``, as a larger head key does. A kept word with tag T
+and slot p means that the frame is still on its way, and the window waits.
+
+After the last entry, T rises by one (modulo 65536) and e returns to 0.
+
+Frames of successive entries are released back to back when each header is at
+the head of its queue by the cycle after the last word of the frame before it.
+At an entry, the window takes one cycle to skip it when its source is absent,
+and two cycles to skip it on a head key or a kept progress word or to start
+discarding a passed frame.
+
+After reset the window is not synchronized. It walks the entries in the same
+way with three differences. A head header whose slot equals the entry's slot
+is released whatever its tag, T is set to that tag, and the window is
+synchronized from then on. A head header with another slot is discarded as
+stale. Neither a head key nor a progress word skips an entry, and the other
+queues are not scanned. A window that is not synchronized therefore handles
+the following input as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input before synchronization
+     - outcome
+   * - an entry whose frame never comes
+     - the window stays at the entry and discards every frame of its source
+       with another slot, until a header with the entry's slot arrives, the
+       source counts as absent or a receive table is taken
+   * - a frame that no entry lists
+     - the frame stays at the head of its queue until the window reaches an
+       entry of its source, where it is discarded as stale, and stays for good
+       if no entry names its source
+   * - heads of other queues whose keys have passed
+     - they stay at the heads of their queues until the window reaches an
+       entry of their source
+
+While the window stays at one entry, the queues of the other sources fill and
+those sources stop at the crossbar, so any of this input can stop the router.
+The in-step start described in the section Switched domain sends none of it.
 
 Released words go through the CRC check, which fills the source into the
 header and CRC words and sets the error bit of the CRC word when the
@@ -606,16 +687,19 @@ Switched domain
 Both inputs are registered in the always-on power controller. Each spine
 column holds two copies of the isolation register, reset to 1 by ``rst_n``:
 one drives the crossbar-side clamps of its column, the other the PHY-side
-clamps in the south channel. Every output of tiles 4 to 7 passes an AND clamp
-and reads 0 while isolation is 1. While ``scan_mode`` is 1, both copies load
+clamps in the south channel. Every output of tiles 4 to 7 passes its own AND
+clamp cell, which it enters at the gate that isolation closes, and reads 0
+while isolation is 1. While ``scan_mode`` is 1, both copies load
 0 at every clock, whatever ``rst_n`` and ``pwr_south_iso`` hold, so that the
 south tiles' scan chains pass their clamps; the south row must then be
 powered.
 
-The south row is held in reset while ``rst_n``, ``pwr_south_rst_n`` or
-isolation asks for it, so its reset ends only after the clamps have opened,
-whatever the order of the two inputs. The south row is absent while it is held
-in reset. ``xbar_in_absent`` bits 4 to 7 are 1 then, and bits 0 to 3 are
+The south row is held in reset from the first edge that samples ``rst_n`` or
+``pwr_south_rst_n`` low, which the hold also reads ahead of their registers,
+and for as long as those registers or isolation ask for it, so its reset ends
+only after the clamps have opened, whatever the order of the two inputs. The
+south row is absent while it is held in reset. ``xbar_in_absent`` bits 4 to 7
+are 1 then, and bits 0 to 3 are
 always 0. Each spine column has its own register of the absent flag, which
 its tiles, input FIFOs, credit counters and grant copy read. The crossbar input FIFOs of ports 4 to 7, and the credit counters of
 outputs 4 to 7, are reset with the south row.
@@ -634,57 +718,82 @@ The south reset ends one cycle after all eight isolation copies read 0. When
 isolation rises first, the clamps close one cycle before the south reset
 starts.
 
-A source rejoins at its first header after its flag clears. Until the first
-word from source s after its flag clears is written into queue s, a window
-treats an entry of source s whose queue is empty as absent: it skips the entry
-and counts it in ``missed_frames``. Frames whose key has already passed are
-discarded as stale. The FPGA of a rejoining port restarts at slot 0 of a cycle
-of its choice, with a tag within the range given in the section Order key.
+After the absent flag of source s clears, a window skips each entry of source
+s whose queue is empty and counts it in ``missed_frames``, as for an absent
+source. It stops when a word of source s is written into queue s, or when the
+window takes a receive table (section Commit) after the flag has cleared,
+whichever comes first. A window that leaves reset after the flag has cleared
+skips no source in this way. Frames whose key has already passed are discarded as stale. The FPGA of a
+rejoining port restarts at slot 0 of a cycle of its choice, with a tag within
+the range given in the section Order key.
 
 The rejoin is made in step. While the south row is away the north ports run a
 schedule that lists no south source. All tiles then commit their tables at one
-common tag, and every source starts that tag at slot 0. A source that rejoins
-several cycles ahead of the windows, or frames sent to a south tile whose
-tables are not yet written, can stop the router, which must then be reset.
+common tag, and every source starts that tag at slot 0. Each window takes its
+new table after the flags have cleared, so from that tag on it waits for the
+frames of every source that the table lists. When the south row is reset
+alone in mid-traffic and the tables stay in place, each window skips the
+returning sources until they send to it, and the router keeps running. A
+source that rejoins several cycles ahead of the windows, or frames sent to a
+south tile whose tables are not yet written, can stop the router, which must
+then be reset.
 
 Resets
 ------
 
 ``rst_n`` resets the whole block. ``pwr_south_rst_n`` resets tiles 4 to 7 and
-the crossbar state of ports 4 to 7 alone. While either reset acts, and in the
-first cycle after it if the logic behind a port still needs it, that port
-accepts no transfer: ``phyN_rx_ready`` and ``phyN_tx_valid`` are 0. A word
-offered in the first cycle after a reset ends is accepted as soon as
-``phyN_rx_ready`` rises, and counts as slot 0 of a new cycle. With edge b the
-last rising edge of ``clk`` at which the reset input is sampled active, that
-word is taken at the latest at the edges below.
+the crossbar state of ports 4 to 7 alone. A reset empties every queue and FIFO
+it covers, clears framing, credits, counters and tables, and leaves the
+contexts and data registers unchanged. The window of a tile that leaves reset
+is not synchronized.
+
+The ``rst_n`` port of a tile runs one register ahead of the reset of the rest
+of its port. Tiles 0 to 3 take ``rst_n`` itself, and tiles 4 to 7 take the
+hold of the south row (section Switched domain). A tile clears
+``phy_rx_ready``, ``phy_tx_valid``, ``xbar_out_valid`` and ``xbar_out_cfg`` at
+every edge from the first that samples its ``rst_n`` low to the first that
+samples it high again. Its other registers, and the crossbar state of its
+port, clear at the same edges except the first, and ``xbar_in_credit_valid``
+is 0 in the cycles that end at those edges. No word therefore moves at an edge
+at which the register that takes it is cleared. A word that moved at an
+earlier edge and has not yet left the router is lost with the queue that
+holds it.
+
+At the top level, edge a is the first rising edge of ``clk`` at which the reset
+input is sampled active and edge b the last. For a power cycle of the south
+row, edge a is the first edge that samples ``pwr_south_iso`` high and edge b
+the last edge that samples the later of the two released inputs active. A port
+refuses transfers, with ``phyN_rx_ready`` and ``phyN_tx_valid`` at 0, at the
+edges that the table gives. A word offered in the first cycle after edge b is
+taken at the edge in the last column and counts as slot 0 of a new cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - ports
-     - first word taken by
+     - transfers refused at edges
+     - first word taken at edge
    * - ``rst_n``
      - 0 to 3
-     - b + 4
+     - a + 1 to b + 2
+     - b + 3
    * - ``rst_n``
      - 4 to 7
-     - b + 6
+     - a + 1 to b + 4
+     - b + 5
    * - ``pwr_south_rst_n`` alone
      - 4 to 7
-     - b + 5
-   * - power-up (the later of the two power inputs)
+     - a + 1 to b + 3
+     - b + 4
+   * - power cycle, ``pwr_south_rst_n`` released last
      - 4 to 7
-     - b + 6
-
-In a tile, ``phy_rx_ready``, ``phy_tx_valid``, ``xbar_out_valid`` and
-``xbar_in_credit_valid`` are 0 from the first clock edge that samples its
-``rst_n`` low until the end of the first cycle after ``rst_n`` returns high.
-
-A reset empties every queue and FIFO it covers, clears framing, credits,
-counters and tables, and leaves the contexts and data registers unchanged. The
-window of a tile that leaves reset is not synchronized.
+     - a + 2 to b + 3
+     - b + 4
+   * - power cycle, ``pwr_south_iso`` released last
+     - 4 to 7
+     - a + 2 to b + 4
+     - b + 5
 
 Latency
 -------
@@ -721,4 +830,11 @@ Latency
 
 A word reaches tx 19 cycles after it is accepted at rx in an idle router,
 within the limit of 24. Words that stream at full rate without contention
-take the same 19 cycles each.
+take the same 19 cycles each. Full rate holds from the first frame that a
+synchronized window releases, for as long as each frame that the window waits
+for has its header at the head of its queue by the cycle after the last word
+of the frame before it (section Reorder window). Sources that start in step
+(section Switched domain) and keep their rates meet this. A source whose
+frames reach a window later holds that window, the queues of the other
+sources fill within W words, and their credits then stop them at the
+crossbar until the late frame arrives.

@@ -96,9 +96,13 @@ uncertainty.
 
 Every reset is synchronous and active low, because no ASAP7 scan flop has an
 asynchronous reset. ``rst_n`` is registered once in ``u_power`` and drives the
-spine and every tile. Each tile registers its ``rst_n`` once more. The south
-row's reset is held while ``rst_n``, ``pwr_south_rst_n`` or isolation asks for
-it. Only control state is reset.
+spine. The north tiles take the pin itself, and the south tiles the south
+row's hold term, which reads both reset pins and the registers behind them.
+Each tile clears its handshake registers from its ``rst_n`` and everything
+else from its own register of it one edge later, so that no port takes a word
+at an edge that clears the register behind it. The south row's reset is held
+while ``rst_n``, ``pwr_south_rst_n`` or isolation asks for it. Only control
+state is reset.
 
 Data flow and pipeline
 ----------------------
@@ -174,7 +178,9 @@ copied into its source's sent register as the head moves on. In the next cycle
 the word crosses the spine from the sent register through the 9:1 output mux
 into the destination tile's inbound link register. The grant and the word thus
 cross the spine in different cycles, and the cycle count from grant to the
-tile is that of an output register.
+tile is that of an output register. In a cycle without a grant the output
+registers the key of one input's head frame, and sends it as a progress word
+in the next cycle through the same mux.
 
 Floorplan
 ---------
@@ -250,8 +256,8 @@ The spine between the rows holds the crossbar. Column k of the spine holds the
 input FIFO, output stage, credit counters and isolation copy of ports k and
 k + 4. Its west end holds the clock mux. The config decoder, the reset
 register and the power controller sit in the middle of the spine, between
-columns 1 and 2, so that the configuration bus and the resets travel at most
-half the spine. Channels between tiles and at the die edges
+columns 1 and 2, so that the configuration bus and the registered resets
+travel at most half the spine. Channels between tiles and at the die edges
 are 12 um or less. The top is 744.012 by 280.800 um, with tiles
 of 171.18 by 85.59 um at a pitch of 183.168 um, channels of 11.988 um between
 tiles, 11.664 um at the west and east edges and 11.88 um at the north and
@@ -288,14 +294,22 @@ The power intent is written in UPF 2.1 (``flow/upf/vwr_top.upf``, which loads
 ``flow/upf/vwr_tile.upf`` into each tile). The always-on domain PD_AON holds
 the spine, the power controller and tiles 0 to 3 on VDD. The switched domain
 PD_SOUTH holds tiles 4 to 7 on VDD_SW, which the board switches, so the design
-has no power switch. Every output of a south tile is isolated at the parent,
-clamped to 0 by the AND clamps of ``iso_clamp``: the crossbar-side clamps by
-``isolation[k]`` and the PHY-side clamps by ``phy_isolation[k]`` of spine
-column k. The inputs of the south tiles come from the always-on domain and need
-no clamp. No tool on the build machine reads the whole file. OpenROAD's UPF
-reader takes only a subset (it stops at ``upf_version``), and the sign-off
-tool does not judge power intent, so the clamps are checked by simulation
-instead (``make xsim-iso``).
+has no power switch. Every output of a south tile is isolated at the parent
+by its own AND2x2_ASAP7_75t_L cell in ``iso_clamp``, 1,208 in all, with the
+tile output on A and the inverse of its column's isolation copy on B. The
+crossbar-side clamps of spine column k follow ``isolation[k]`` and the PHY-side
+clamps ``phy_isolation[k]``, and both give 0 while the copy holds 1. A tile
+output therefore enters only the gate that isolation closes, and no other
+always-on cell reads a switched net. Synthesis keeps the cells as the RTL
+instantiates them, and the power grid stage marks them do not touch, so that
+no later repair or ECO resizes or replaces them. The inputs of the south tiles
+come from the always-on domain and need no clamp. No tool on the build machine
+reads the whole file. OpenROAD's UPF reader takes only a subset (it stops at
+``upf_version``), and the sign-off tool does not judge power intent, so the
+clamps are checked on the netlist instead (``make clamp-check``), which fails
+unless every south tile output reaches the A pin of its clamp cell alone and
+every clamp's B comes from its column's copy, and by simulation
+(``make xsim-iso``).
 
 Port budgets of the tile
 ------------------------
@@ -340,10 +354,14 @@ less the delay.
      - out
      - 350
      - 563
-   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 500
      - 413
+   * - ``rst_n``
+     - in
+     - 800
+     - 113
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 700
@@ -410,15 +428,18 @@ Returned credit
    563 ps, in which the release decision is taken.
 
 Configuration bus and reset
-   The config decoder and the register that retimes ``rst_n`` sit in the
-   middle of the spine, up to 370 um from the middle of the farthest tile.
+   The config decoder sits in the middle of the spine, up to 370 um from the middle of the farthest tile.
    Clock to Q (50 ps), the wire (185 ps), a branch buffer for the eight
    tiles (25 ps) and the allowance (30 ps) make 290 ps. The budget stays at
    500 ps, which leaves the top room for its repeaters.
    The tile keeps 413 ps for the address decode and for spreading
-   ``cfg_wdata`` and the reset over the tile. The top must retime ``rst_n``
-   in a register of its own before it reaches the tiles, because its port
-   already uses 470 ps of the period.
+   ``cfg_wdata`` over the tile. The tile's ``rst_n`` comes from the top's
+   reset pins without a register, and the top's port already uses 470 ps of
+   the period. Inside the tile the pin reaches only the reset register and the
+   four handshake registers, through a gate and a reset mux (about 80 ps with
+   setup), so the tile keeps 113 ps with the allowance. The top gets 330 ps,
+   which at the wire rate above carries the pin about 660 um from the west
+   edge, about the distance to the farthest tile's pin.
 
 Shift mode
    The top gives its scan ports 40% of the 10 ns shift period at its own
@@ -512,9 +533,13 @@ ways:
      - clamp (south row), input FIFO, credit counters, port (scan)
      - 700
      - time from the tile pin to the top's register
-   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
-     - config decoder and reset register in the middle of the spine
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - config decoder in the middle of the spine
      - 500
+     - latest arrival at the tile pin
+   * - ``rst_n``
+     - reset pins at the west edge, the south row's hold term in ``u_power``
+     - 800
      - latest arrival at the tile pin
    * - ``cfg_rvalid``, ``cfg_rdata``
      - read select in the config decoder

@@ -36,7 +36,9 @@ module config_decoder
 
   logic                   busy;
   logic [PORTS-1:0]       candidates;
+  logic [PORTS-1:0]       later_candidates;
   logic [PORTS-1:0]       first_candidate;
+  logic [PORTS-1:0]       last_taken;
   logic                   taken;
   logic                   lock_lost;
   logic [WORD_BITS-1:0]   locked_word;
@@ -50,7 +52,18 @@ module config_decoder
   // packet selection
   assign busy = (config_lock != '0) || issue || waiting || (response_request != '0);
   assign candidates = head_config & ~absent;
-  assign first_candidate = candidates & (~candidates + 1'b1);
+
+  // round robin from the input after the one taken last
+  assign later_candidates = candidates & ~((last_taken << 1) - 1'b1);
+
+  always_comb begin
+    if (later_candidates != '0) begin
+      first_candidate = later_candidates & (~later_candidates + 1'b1);
+    end else begin
+      first_candidate = candidates & (~candidates + 1'b1);
+    end
+  end
+
   assign taken = (config_lock & head_config) != '0;
   assign lock_lost = (config_lock & absent) != '0;
 
@@ -90,6 +103,7 @@ module config_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_lock <= '0;
+      last_taken <= PORTS'(1) << (PORTS - 1);
       word_count <= 2'd0;
       issue <= 1'b0;
       waiting <= 1'b0;
@@ -102,6 +116,7 @@ module config_decoder
 
       if (!busy && candidates != '0) begin
         config_lock <= first_candidate;
+        last_taken <= first_candidate;
         word_count <= 2'd0;
       end
 

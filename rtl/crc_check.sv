@@ -15,6 +15,7 @@ module crc_check (
   output logic [127:0] out_data,
   output logic         out_permute,
   output logic         out_context,
+  output logic         out_frame,
   output logic         crc_error
 );
 
@@ -92,6 +93,7 @@ module crc_check (
       always_ff @(posedge gated_clk) begin
         out_permute <= !in_first & !in_last & !in_response;
         out_context <= in_context;
+        out_frame <= !in_response;
       end
     end
   end

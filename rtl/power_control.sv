@@ -5,6 +5,7 @@ module power_control (
   input  logic       pwr_south_iso,
   input  logic       pwr_south_rst_n,
   output logic       global_rst_n,
+  output logic       south_tile_rst_n,
   output logic       south_rst_n,
   output logic [3:0] isolation,
   output logic [3:0] phy_isolation,
@@ -70,10 +71,14 @@ module power_control (
     assign south_absent[k] = absent_copy;
   end
 
-  // the hold looks at the column copies rather than the request, so the south
-  // reset is released one cycle after every clamp has opened
-  assign south_hold = !global_rst_n || !south_request_n || (isolation != 4'b0000)
-                      || (phy_isolation != 4'b0000);
+  // The hold looks at the column copies rather than the request, so the south
+  // reset is released one cycle after every clamp has opened. It also looks
+  // at both reset pins, so that a reset of one edge reaches the south tiles'
+  // ready and valid registers at that edge.
+  assign south_hold = !rst_n || !pwr_south_rst_n || !global_rst_n || !south_request_n
+                      || (isolation != 4'b0000) || (phy_isolation != 4'b0000);
+
+  assign south_tile_rst_n = !south_hold;
 
   always_ff @(posedge clk) begin
     south_rst_n <= !south_hold;

@@ -26,6 +26,7 @@ module reorder_window (
   output logic [3:0]   credit_source,
   output logic [15:0]  expected_tag,
   output logic         window_synchronized,
+  output logic [1:0]   context_busy,
   output logic         frame_released,
   output logic         stale_frame,
   output logic         missed_frame,
@@ -69,13 +70,19 @@ module reorder_window (
   logic [15:0]    expected;
   logic           synchronized;
   logic           commit_ready;
+  logic           commit_ready_later;
   logic           reload;
   logic [4:0]     entry_index;
   logic [9:0]     entry;
   logic [7:0]     entry_source;
   logic [9:0]     following;
   logic [7:0]     following_source;
-  logic           fresh;
+  logic [9:0]     lookahead;
+  logic [7:0]     lookahead_source;
+  logic [9:0]     lookahead_far;
+  logic [7:0]     lookahead_far_source;
+  logic           moved;
+  logic           wrapped;
 
   // queue writes, each entry through its own clock gate
   for (genvar s = 0; s < 8; s++) begin : g_queue
@@ -125,13 +132,15 @@ module reorder_window (
       end
     end
 
-    // a source that left counts as absent until it sends again
+    // A source that left counts as absent until it sends to this window or
+    // the window takes a new table. A table taken after the flag has cleared
+    // belongs to the in-step rejoin, where every listed source is sending.
     always_ff @(posedge clk) begin
       if (!rst_n)
         heard[s] <= 1'b1;
       else if (in_absent[s])
         heard[s] <= 1'b0;
-      else if (write[s])
+      else if (write[s] || receive_commit)
         heard[s] <= 1'b1;
     end
   end
@@ -199,6 +208,38 @@ module reorder_window (
   assign active_ready = |(active & nonempty);
   assign entry_ready = |(entry_source & nonempty);
   assign entry_gone = |(entry_source & (in_absent | ~heard));
+
+  // Latest progress word, a bound below every later key of its source. It is
+  // dropped once its tag is behind the expected tag, because a word kept for
+  // half the tag range would read as ahead again.
+  logic        progress_word;
+  logic        progress_valid;
+  logic [2:0]  progress_source;
+  logic [15:0] progress_tag;
+  logic [4:0]  progress_slot;
+  logic [2:0]  progress_source_next;
+  logic        progress_behind;
+  logic        progress_after;
+  logic        progress_passed;
+
+  assign progress_word = in_valid & (in_source == vwr_pkg::PROGRESS_SOURCE) & synchronized;
+  assign progress_source_next = progress_word ? in_data[vwr_pkg::SOURCE_LSB +: 3] : progress_source;
+  assign progress_behind = vwr_pkg::tag_before(progress_tag, expected);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !synchronized)
+      progress_valid <= 1'b0;
+    else
+      progress_valid <= (progress_word | (progress_valid & !progress_behind)) & !in_absent[progress_source_next];
+  end
+
+  always_ff @(posedge clk) begin
+    if (progress_word) begin
+      progress_source <= in_data[vwr_pkg::SOURCE_LSB +: 3];
+      progress_tag <= in_data[vwr_pkg::TAG_LSB +: 16];
+      progress_slot <= in_data[vwr_pkg::SLOT_LSB +: 5];
+    end
+  end
 
   // While the window waits on an empty queue, the heads of the other queues
   // are scanned one at a time, and a frame whose key has passed is discarded.
@@ -302,8 +343,6 @@ module reorder_window (
       commit_now = 1'b1;
     end else if (!entry[ENTRY_VALID]) begin
       unsynchronize = 1'b1;
-    end else if (!fresh) begin
-      // lookahead entry being refilled
     end else if (entry_gone) begin
       missed_now = 1'b1;
       advance_entry = 1'b1;
@@ -334,6 +373,9 @@ module reorder_window (
       // the select returns from a scanned queue
     end else if (!synchronized) begin
       // nothing has passed before the window is synchronized
+    end else if (progress_passed) begin
+      missed_now = 1'b1;
+      advance_entry = 1'b1;
     end else if (!scanning) begin
       waiting = 1'b1;
       if (wait_count == 2'd3 && |(scan & nonempty & ~entry_source))
@@ -379,8 +421,21 @@ module reorder_window (
 
   assign pop = active & {8{pop_active}};
 
+  // judged from registers a cycle ahead, void once the entry has moved
+  assign progress_after = vwr_pkg::tag_before(expected, progress_tag)
+                        | ((progress_tag == expected) & (progress_slot > entry_slot));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      progress_passed <= 1'b0;
+    else
+      progress_passed <= progress_valid & entry_source[progress_source] & progress_after
+                       & !advance_entry & !reload;
+  end
+
   // entry pointer, the expected tag and the table commit
   logic        wrap;
+  logic        commit_hit;
   logic [9:0]  first_entry;
   logic [7:0]  first_source;
   logic [9:0]  entry_next;
@@ -394,6 +449,9 @@ module reorder_window (
   assign first_entry = receive_active[9:0];
   assign first_source = 8'd1 << first_entry[ENTRY_SOURCE +: 3];
   assign wrap = (entry_index == 5'd31) | !following[ENTRY_VALID];
+
+  // a pass that ended in the last cycle has not reached commit_ready yet
+  assign commit_hit = wrapped ? commit_ready_later : commit_ready;
 
   // both increments are ready before the decision picks one
   assign expected_plus_one = expected + 16'd1;
@@ -415,7 +473,7 @@ module reorder_window (
       entry_source_next = first_source;
       entry_index_next = 5'd0;
       expected_next = synchronize ? head_tag_plus_one : expected_plus_one;
-      commit_next = synchronized & commit_ready;
+      commit_next = synchronized & commit_hit;
     end else if (advance_entry) begin
       entry_next = following;
       entry_source_next = following_source;
@@ -425,42 +483,57 @@ module reorder_window (
     end
   end
 
-  // lookahead entry, invalid past entry 31
-  logic [329:0] padded_table;
-  logic [5:0]   following_index;
-  logic [9:0]   following_lookup;
+  // Lookahead entries, invalid past entry 31. Both the next entry and the one
+  // after it are read from the registered index, so an entry that moves on
+  // finds its successor at once without a read on the decision's path.
+  logic [339:0] padded_table;
+  logic [5:0]   near_index;
+  logic [5:0]   far_index;
+  logic [9:0]   near_lookup;
+  logic [9:0]   far_lookup;
 
-  assign padded_table = {10'd0, receive_active};
-  assign following_index = {1'b0, entry_index} + 6'd1;
-  assign following_lookup = padded_table[10 * following_index +: 10];
+  assign padded_table = {20'd0, receive_active};
+  assign near_index = {1'b0, entry_index} + 6'd1;
+  assign far_index = {1'b0, entry_index} + 6'd2;
+  assign near_lookup = padded_table[10 * near_index +: 10];
+  assign far_lookup = wrap ? receive_active[19:10] : padded_table[10 * far_index +: 10];
 
   always_ff @(posedge clk) begin
-    following <= following_lookup;
-    following_source <= 8'd1 << following_lookup[ENTRY_SOURCE +: 3];
+    lookahead <= near_lookup;
+    lookahead_source <= 8'd1 << near_lookup[ENTRY_SOURCE +: 3];
+    lookahead_far <= far_lookup;
+    lookahead_far_source <= 8'd1 << far_lookup[ENTRY_SOURCE +: 3];
   end
+
+  assign following = moved ? lookahead_far : lookahead;
+  assign following_source = moved ? lookahead_far_source : lookahead_source;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_index <= 5'd0;
       entry <= '0;
       entry_source <= 8'd1;
-      fresh <= 1'b0;
+      moved <= 1'b0;
+      wrapped <= 1'b0;
       expected <= 16'd0;
       synchronized <= 1'b0;
       commit_ready <= 1'b0;
+      commit_ready_later <= 1'b0;
       receive_commit <= 1'b0;
       reload <= 1'b0;
     end else begin
       entry_index <= entry_index_next;
       entry <= entry_next;
       entry_source <= entry_source_next;
-      fresh <= !(advance_entry | receive_commit);
+      moved <= advance_entry;
+      wrapped <= advance_entry & wrap;
       expected <= expected_next;
       if (unsynchronize)
         synchronized <= 1'b0;
       else if (synchronize)
         synchronized <= 1'b1;
       commit_ready <= receive_commit_pending & (expected_plus_one == commit_tag);
+      commit_ready_later <= receive_commit_pending & (expected + 16'd2 == commit_tag);
       receive_commit <= commit_next;
       reload <= receive_commit;
     end
@@ -564,6 +637,14 @@ module reorder_window (
       end
     end
   end
+
+  // frames in the window and the release register, by unpack context
+  logic [1:0] open_context;
+  logic [1:0] released_context;
+
+  assign open_context = {frame_context, !frame_context} & {2{releasing | closing}};
+  assign released_context = {release_context, !release_context} & {2{release_valid & !release_response}};
+  assign context_busy = open_context | released_context;
 
   // events, a cycle late
   always_ff @(posedge clk) begin

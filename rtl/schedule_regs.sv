@@ -32,7 +32,8 @@ module schedule_regs
   input  logic         closed_frame,
   input  logic         dropped_word,
   input  logic [15:0]  expected_tag,
-  input  logic         window_synchronized
+  input  logic         window_synchronized,
+  input  logic [1:0]   unpack_busy
 );
 
   localparam int CONTROL = 0;
@@ -124,7 +125,9 @@ module schedule_regs
   logic         refused;
   logic [831:0] context_bits [4];
 
-  assign context_in_use = {unpack_in_use, pack_in_use};
+  // An unpack context also stays in use while words of a frame released under
+  // it have yet to leave the unpack network, which reads the live registers.
+  assign context_in_use = {unpack_in_use | unpack_busy, pack_in_use};
 
   for (genvar g = 0; g < 4; g++) begin : g_context
     logic [831:0] bits;

@@ -9,8 +9,10 @@ module unpack_network (
   input  logic [127:0] in_data,
   input  logic         in_permute,
   input  logic         in_context,
+  input  logic         in_frame,
   output logic         out_valid,
-  output logic [127:0] out_data
+  output logic [127:0] out_data,
+  output logic [1:0]   context_busy
 );
 
   // distance of the pairs switched by each stage
@@ -33,11 +35,13 @@ module unpack_network (
   logic [127:0] part_data [4];
   logic         part_valid [4];
   logic [1:0]   part_select [3];
+  logic [1:0]   part_frame [3];
 
   // header, crc and response words pass with every switch straight
   assign part_data[0] = in_data;
   assign part_valid[0] = in_valid;
   assign part_select[0] = {in_permute & in_context, in_permute & !in_context};
+  assign part_frame[0] = {in_frame & in_context, in_frame & !in_context};
 
   for (genvar stage = 0; stage < 13; stage++) begin : g_stage
     localparam int PART = part_of(stage);
@@ -101,17 +105,25 @@ module unpack_network (
       // the last register needs no switch select
       if (slice == 0 && part < 2) begin : g_select
         logic [1:0] select;
+        logic [1:0] frame;
 
         always_ff @(posedge gated_clk) begin
           select <= part_select[part];
+          frame <= part_frame[part];
         end
 
         assign part_select[part + 1] = select;
+        assign part_frame[part + 1] = frame;
       end
     end
   end
 
   assign out_valid = part_valid[3];
   assign out_data = part_data[3];
+
+  // frame words short of the last register, by context
+  assign context_busy = (part_frame[0] & {2{part_valid[0]}})
+                      | (part_frame[1] & {2{part_valid[1]}})
+                      | (part_frame[2] & {2{part_valid[2]}});
 
 endmodule

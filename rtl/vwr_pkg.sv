@@ -11,8 +11,10 @@ package vwr_pkg;
   localparam int SETTING_BITS = STAGES * SWITCHES;
   localparam int CONTEXT_WORDS = 26;
 
-  // source code of a configuration response
+  // source codes beyond the ports: a configuration response, and a progress
+  // word that carries the key of an input's head frame in the header fields
   localparam logic [3:0] RESPONSE_SOURCE = 4'd8;
+  localparam logic [3:0] PROGRESS_SOURCE = 4'd9;
 
   // header word fields
   localparam int TAG_LSB = 0;

@@ -36,8 +36,10 @@ module vwr_tile (
     reset_q <= rst_n;
   end
 
-  // The handshake registers at the tile edge also see the pin, so ready, valid
-  // and credits are already 0 in the first cycle after rst_n is sampled low.
+  // The handshake registers at the tile edge clear from the first edge that
+  // samples rst_n low to the first that samples it high again, the rx register
+  // and the logic behind them from one edge later. No word then moves into a
+  // register at an edge that clears it.
   assign port_rst_n = rst_n & reset_q;
 
   // scan chains are stitched by the flow
@@ -70,6 +72,7 @@ module vwr_tile (
   logic         dropped_word;
   logic [15:0]  expected_tag;
   logic         window_synchronized;
+  logic [1:0]   unpack_busy;
 
   schedule_regs u_schedule (
     .clk(clk),
@@ -103,7 +106,8 @@ module vwr_tile (
     .closed_frame(closed_frame),
     .dropped_word(dropped_word),
     .expected_tag(expected_tag),
-    .window_synchronized(window_synchronized)
+    .window_synchronized(window_synchronized),
+    .unpack_busy(unpack_busy)
   );
 
   // only entry 0 of the slot shadow is read outside the registers
@@ -120,7 +124,7 @@ module vwr_tile (
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n)
+    if (!reset_q)
       rx_valid_q <= 1'b0;
     else
       rx_valid_q <= phy_rx_valid & phy_rx_ready;
@@ -135,7 +139,8 @@ module vwr_tile (
 
   ingress_queue u_ingress (
     .clk(clk),
-    .rst_n(port_rst_n),
+    .rst_n(reset_q),
+    .ready_rst_n(port_rst_n),
     .scan_en(scan_en),
     .rx_data(rx_data_q),
     .rx_valid(rx_valid_q),
@@ -260,6 +265,7 @@ module vwr_tile (
   logic [2:0]   release_source;
   logic         credit_valid;
   logic [3:0]   credit_source;
+  logic [1:0]   window_busy;
 
   reorder_window u_window (
     .clk(clk),
@@ -289,6 +295,7 @@ module vwr_tile (
     .credit_source(credit_source),
     .expected_tag(expected_tag),
     .window_synchronized(window_synchronized),
+    .context_busy(window_busy),
     .frame_released(frame_released),
     .stale_frame(stale_frame),
     .missed_frame(missed_frame),
@@ -298,8 +305,8 @@ module vwr_tile (
   // credit return
   // The credit leaves the tile in the cycle of the release and the crossbar's
   // counter registers it, so the allocator sees it in the next cycle with no
-  // register on the tile side. reset_q is 0 from the first edge that samples
-  // rst_n low, ahead of the window's own reset.
+  // register on the tile side. reset_q masks it at the edges at which the
+  // crossbar clears the counters of this output.
   assign xbar_in_credit_valid = credit_valid & reset_q;
   assign xbar_in_credit_src = credit_source;
 
@@ -308,6 +315,7 @@ module vwr_tile (
   logic [127:0] checked_data;
   logic         checked_permute;
   logic         checked_context;
+  logic         checked_frame;
 
   crc_check u_check (
     .clk(clk),
@@ -326,11 +334,13 @@ module vwr_tile (
     .out_data(checked_data),
     .out_permute(checked_permute),
     .out_context(checked_context),
+    .out_frame(checked_frame),
     .crc_error(crc_error)
   );
 
   logic         unpacked_valid;
   logic [127:0] unpacked_data;
+  logic [1:0]   network_busy;
 
   unpack_network u_unpack (
     .clk(clk),
@@ -343,9 +353,14 @@ module vwr_tile (
     .in_data(checked_data),
     .in_permute(checked_permute),
     .in_context(checked_context),
+    .in_frame(checked_frame),
     .out_valid(unpacked_valid),
-    .out_data(unpacked_data)
+    .out_data(unpacked_data),
+    .context_busy(network_busy)
   );
+
+  // unpack contexts still read by released frames
+  assign unpack_busy = window_busy | network_busy;
 
   // tx stage at the pins
   tx_buffer u_tx (

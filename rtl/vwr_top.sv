@@ -74,6 +74,7 @@ module vwr_top
   // clock and power
   logic                            clock;
   logic                            global_rst_n;
+  logic                            south_tile_rst_n;
   logic                            south_rst_n;
   logic [SOUTH-1:0]                isolation;
   logic [SOUTH-1:0]                phy_isolation;
@@ -144,16 +145,17 @@ module vwr_top
   );
 
   power_control u_power (
-    .clk             (clock),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .pwr_south_iso   (pwr_south_iso),
-    .pwr_south_rst_n (pwr_south_rst_n),
-    .global_rst_n    (global_rst_n),
-    .south_rst_n     (south_rst_n),
-    .isolation       (isolation),
-    .phy_isolation   (phy_isolation),
-    .south_absent    (south_absent)
+    .clk              (clock),
+    .rst_n            (rst_n),
+    .scan_mode        (scan_mode),
+    .pwr_south_iso    (pwr_south_iso),
+    .pwr_south_rst_n  (pwr_south_rst_n),
+    .global_rst_n     (global_rst_n),
+    .south_tile_rst_n (south_tile_rst_n),
+    .south_rst_n      (south_rst_n),
+    .isolation        (isolation),
+    .phy_isolation    (phy_isolation),
+    .south_absent     (south_absent)
   );
 
   // absent flags of every port, one copy for each spine column; only the south
@@ -162,12 +164,15 @@ module vwr_top
     assign column_absent[k] = {{SOUTH{south_absent[k]}}, {SOUTH{1'b0}}};
   end
 
+  // Each tile's rst_n runs one register ahead of the crossbar reset of its
+  // port, so the tile closes its handshakes one edge before that state and
+  // its own logic are cleared.
   assign port_rst_n = {{SOUTH{south_rst_n}}, {SOUTH{global_rst_n}}};
 
   // north row
   vwr_tile u_tile_0 (
     .clk                  (clock),
-    .rst_n                (global_rst_n),
+    .rst_n                (rst_n),
     .phy_rx_data          (phy0_rx_data),
     .phy_rx_valid         (phy0_rx_valid),
     .phy_rx_ready         (phy0_rx_ready),
@@ -197,7 +202,7 @@ module vwr_top
 
   vwr_tile u_tile_1 (
     .clk                  (clock),
-    .rst_n                (global_rst_n),
+    .rst_n                (rst_n),
     .phy_rx_data          (phy1_rx_data),
     .phy_rx_valid         (phy1_rx_valid),
     .phy_rx_ready         (phy1_rx_ready),
@@ -227,7 +232,7 @@ module vwr_top
 
   vwr_tile u_tile_2 (
     .clk                  (clock),
-    .rst_n                (global_rst_n),
+    .rst_n                (rst_n),
     .phy_rx_data          (phy2_rx_data),
     .phy_rx_valid         (phy2_rx_valid),
     .phy_rx_ready         (phy2_rx_ready),
@@ -257,7 +262,7 @@ module vwr_top
 
   vwr_tile u_tile_3 (
     .clk                  (clock),
-    .rst_n                (global_rst_n),
+    .rst_n                (rst_n),
     .phy_rx_data          (phy3_rx_data),
     .phy_rx_valid         (phy3_rx_valid),
     .phy_rx_ready         (phy3_rx_ready),
@@ -288,7 +293,7 @@ module vwr_top
   // south row, every output through a clamp of its column
   vwr_tile u_tile_4 (
     .clk                  (clock),
-    .rst_n                (south_rst_n),
+    .rst_n                (south_tile_rst_n),
     .phy_rx_data          (phy4_rx_data),
     .phy_rx_valid         (phy4_rx_valid),
     .phy_rx_ready         (south_rx_ready[0]),
@@ -336,7 +341,7 @@ module vwr_top
 
   vwr_tile u_tile_5 (
     .clk                  (clock),
-    .rst_n                (south_rst_n),
+    .rst_n                (south_tile_rst_n),
     .phy_rx_data          (phy5_rx_data),
     .phy_rx_valid         (phy5_rx_valid),
     .phy_rx_ready         (south_rx_ready[1]),
@@ -384,7 +389,7 @@ module vwr_top
 
   vwr_tile u_tile_6 (
     .clk                  (clock),
-    .rst_n                (south_rst_n),
+    .rst_n                (south_tile_rst_n),
     .phy_rx_data          (phy6_rx_data),
     .phy_rx_valid         (phy6_rx_valid),
     .phy_rx_ready         (south_rx_ready[2]),
@@ -432,7 +437,7 @@ module vwr_top
 
   vwr_tile u_tile_7 (
     .clk                  (clock),
-    .rst_n                (south_rst_n),
+    .rst_n                (south_tile_rst_n),
     .phy_rx_data          (phy7_rx_data),
     .phy_rx_valid         (phy7_rx_valid),
     .phy_rx_ready         (south_rx_ready[3]),
@@ -677,6 +682,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[0]),
     .sent_data       (sent_data),
+    .absent          (column_absent[0]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),
@@ -691,6 +699,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[1]),
     .sent_data       (sent_data),
+    .absent          (column_absent[1]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),
@@ -705,6 +716,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[2]),
     .sent_data       (sent_data),
+    .absent          (column_absent[2]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),
@@ -719,6 +733,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[3]),
     .sent_data       (sent_data),
+    .absent          (column_absent[3]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),
@@ -733,6 +750,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[4]),
     .sent_data       (sent_data),
+    .absent          (column_absent[0]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),
@@ -747,6 +767,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[5]),
     .sent_data       (sent_data),
+    .absent          (column_absent[1]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),
@@ -761,6 +784,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[6]),
     .sent_data       (sent_data),
+    .absent          (column_absent[2]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),
@@ -775,6 +801,9 @@ module vwr_top
     .clk             (clock),
     .rst_n           (port_rst_n[7]),
     .sent_data       (sent_data),
+    .absent          (column_absent[3]),
+    .head_frame      (head_frame),
+    .head_key        (head_key),
     .response_absent (response_absent),
     .response_target (response_target),
     .response_addr   (cfg_addr),

@@ -39,6 +39,8 @@ step "four-state reset simulation fails without a reset" make xsim-reset-bad
 step "tile flow to global placement" make tile-ci
 step "tile early sign-off" signoff run signoff/vwr_tile.toml --early build/vwr_tile/ci/3_3_place_gp.odb --out build/signoff/ci_early_tile
 step "top synthesis" make top-synth
+step "clamp cells of the top netlist" make clamp-check
+step "clamp check fails on a split clamp" make clamp-check-bad
 step "top early sign-off" signoff run signoff/vwr_top.toml --early build/vwr_top/1_synth.v --out build/signoff/ci_early_top
 step "isolation simulation of the top netlist" make xsim-iso
 step "isolation simulation fails without a clamp" make xsim-iso-bad

@@ -11,6 +11,23 @@ package vwr_bench_pkg;
   // port to port, idle and at full rate without contention
   localparam int LATENCY_CYCLES = 19;
 
+  // Reset edges at the pins, counted from edge a, the first edge that samples the reset active,
+  // and edge b, the last one. Ports read 0 from a + hold_first to b + hold_last_north on ports
+  // 0 to 3 and b + hold_last_south on 4 to 7, and take the word offered after the reset by
+  // b + first_north and b + first_south.
+  typedef struct packed {
+    int hold_first;
+    int hold_last_north;
+    int hold_last_south;
+    int first_north;
+    int first_south;
+  } reset_edges_t;
+  localparam reset_edges_t GLOBAL_RESET_EDGES = '{0, 1, 3, 3, 5};
+  localparam reset_edges_t SOUTH_RESET_EDGES = '{0, 0, 2, 0, 4};
+  // edge a of pwr_south_iso at power-down, edge b of the later power input at power-up
+  localparam reset_edges_t POWER_RESET_LAST_EDGES = '{1, 0, 2, 0, 4};
+  localparam reset_edges_t POWER_ISOLATION_LAST_EDGES = '{1, 0, 3, 0, 5};
+
   typedef struct {
     word_t word;
     int gap;
@@ -775,16 +792,15 @@ package vwr_bench_pkg;
     // resets and power
 
     task global_reset(int length);
-      longint first;
+      longint first = cycle + 1;
       stop_feeding(ALL);
-      rst_n = 1'b0;
-      tick();
-      first = cycle;
       for (int p = 0; p < PORTS; p++) begin
-        idle_from[p] = first + 1;
-        idle_to[p] = first + length - 1;
+        idle_from[p] = first + GLOBAL_RESET_EDGES.hold_first;
+        idle_to[p] = first + length - 1 + hold_last(GLOBAL_RESET_EDGES, p);
         hold_exempt[p] = NEVER;
       end
+      rst_n = 1'b0;
+      tick();
       tick();
       armed = 1'b1;
       model.enter_reset(ALL);
@@ -819,7 +835,7 @@ package vwr_bench_pkg;
       first = cycle;
       edge_begin();
       for (int p = 4; p < PORTS; p++) begin
-        idle_from[p] = first + 2;
+        idle_from[p] = first + SOUTH_RESET_EDGES.hold_first;
         idle_to[p] = NEVER;
         hold_exempt[p] = NEVER;
       end
@@ -835,7 +851,7 @@ package vwr_bench_pkg;
       pwr_south_rst_n = 1'b1;
       released = cycle;
       for (int p = 4; p < PORTS; p++) begin
-        idle_to[p] = cycle + 1;
+        idle_to[p] = cycle + SOUTH_RESET_EDGES.hold_last_south;
         hold_exempt[p] = cycle + 4;
       end
       model.leave_reset(SOUTH);
@@ -850,7 +866,7 @@ package vwr_bench_pkg;
       first = cycle;
       edge_begin();
       for (int p = 4; p < PORTS; p++) begin
-        idle_from[p] = first + 2;
+        idle_from[p] = first + POWER_RESET_LAST_EDGES.hold_first;
         idle_to[p] = NEVER;
         hold_exempt[p] = NEVER;
       end
@@ -875,7 +891,8 @@ package vwr_bench_pkg;
       else pwr_south_iso = 1'b0;
       released = cycle;
       for (int p = 4; p < PORTS; p++) begin
-        idle_to[p] = cycle + 1;
+        idle_to[p] = cycle + (isolation_first ? POWER_RESET_LAST_EDGES.hold_last_south
+                                              : POWER_ISOLATION_LAST_EDGES.hold_last_south);
         hold_exempt[p] = cycle + 4;
       end
       model.leave_reset(SOUTH);
@@ -1212,7 +1229,7 @@ package vwr_bench_pkg;
       // FPGA 5 offers a configuration header all through power-up
       push_read(5, 5, ADDR_FRAMES_SENT);
       power_up_south(1'b0, released);
-      wait_cycles_until_accepted(5, released, 6, "power-up, reset released first");
+      wait_cycles_until_accepted(5, released, POWER_ISOLATION_LAST_EDGES.first_south, "power-up, reset released first");
       ticks(20);
       mark();
       ticks(200);
@@ -1255,7 +1272,7 @@ package vwr_bench_pkg;
       push_read(5, 5, ADDR_CONTROL);
       ticks(30);
       power_up_south(1'b1, released);
-      wait_cycles_until_accepted(5, released, 6, "power-up, isolation released first");
+      wait_cycles_until_accepted(5, released, POWER_RESET_LAST_EDGES.first_south, "power-up, isolation released first");
       settle("second power-up", 4000);
       check_status(ALL, "after second power cycle");
     endtask
@@ -1283,7 +1300,7 @@ package vwr_bench_pkg;
       push_write(5, 5, ADDR_CONTROL, 32'h1);
       push_word(6, {1'b0, 111'(stimulus.word()), 16'(stimulus.next())});
       push_read(7, 7, ADDR_COMMIT);
-      for (int p = 4; p < PORTS; p++) wait_cycles_until_accepted(p, released, 5, "south reset");
+      for (int p = 4; p < PORTS; p++) wait_cycles_until_accepted(p, released, SOUTH_RESET_EDGES.first_south, "south reset");
       push_read(5, 5, ADDR_CONTROL);
       push_read(6, 6, ADDR_DROPPED_WORDS);
       push_read(6, 6, ADDR_PACK0 + 12'd11);
@@ -1308,7 +1325,7 @@ package vwr_bench_pkg;
         if (p == 3) push_word(p, {1'b0, 111'(stimulus.word()), 16'(stimulus.next())});
         else push_read(p, p, p % 2 ? ADDR_FRAMES_RELEASED : ADDR_PACK0 + 12'(p));
       end
-      for (int p = 0; p < PORTS; p++) wait_cycles_until_accepted(p, released, p < 4 ? 4 : 6, "global reset");
+      for (int p = 0; p < PORTS; p++) wait_cycles_until_accepted(p, released, first_word(GLOBAL_RESET_EDGES, p), "global reset");
       quiet = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
         push_read(p, p, ADDR_SLOT_ACTIVE);
@@ -1532,7 +1549,7 @@ package vwr_bench_pkg;
       // streams under tx stalls
       for (int k = 0; k < 6; k++) begin
         for (int t = 0; t < PORTS; t++) push_shadows(t, plans[k], plans[k == 0 ? 6 : k - 1]);
-        push_read(PORTS - 1, PORTS - 1, ADDR_RECEIVE_SHADOW);
+        for (int t = 0; t < PORTS; t++) push_read(t, t, ADDR_RECEIVE_SHADOW);
         wait_reads(ALL, "shadow tables");
         change = lead_tag() + 16'd4;
         for (int t = 0; t < PORTS; t++) begin
@@ -1585,8 +1602,7 @@ package vwr_bench_pkg;
           push_write(t, t, ADDR_COMMIT, {15'd0, 1'b1, tag + 16'(position)});
         end
 
-        // the decoder serves the lowest input first, so the last read is answered after every write
-        push_read(PORTS - 1, PORTS - 1, ADDR_COMMIT);
+        for (int t = 0; t < PORTS; t++) push_read(t, t, ADDR_COMMIT);
         wait_reads(ALL, "slot table with one data slot on pack context 1");
         for (int t = 0; t < PORTS; t++) begin
           push_cycle(t, plan, tag + 16'(position), 0, 1'b1);
@@ -1661,7 +1677,7 @@ package vwr_bench_pkg;
         if (errors != 0) return;
         if (k == 2) break;
         for (int t = 0; t < PORTS; t++) push_shadows(t, plans[k + 1], plans[k]);
-        push_read(PORTS - 1, PORTS - 1, ADDR_RECEIVE_SHADOW);
+        for (int t = 0; t < PORTS; t++) push_read(t, t, ADDR_RECEIVE_SHADOW);
         wait_reads(ALL, "shadow header tables");
         change = lead_tag() + 16'd4;
         for (int t = 0; t < PORTS; t++) begin
@@ -1767,6 +1783,555 @@ package vwr_bench_pkg;
       check_status(ALL, "after alternating pairs");
     endtask
 
+    // frames of one source back to back from slot 0, as destination and length pairs
+    function void frame_chain(schedule plan, int source, int pairs [$]);
+      int start = 0;
+      for (int k = 0; k < pairs.size(); k += 2) begin
+        plan.frame(source, start, pairs[k + 1], pairs[k], k + 2 == pairs.size());
+        start += pairs[k + 1] + 2;
+      end
+    endfunction
+
+    // stale and missed counts against the model, read with the router quiet
+    task check_skips(bit [PORTS-1:0] tiles, string when);
+      fold_observations();
+      quiet = 1'b1;
+      for (int t = 0; t < PORTS; t++)
+        if (tiles[t]) begin
+          push_read(t, t, ADDR_STALE_FRAMES);
+          push_read(t, t, ADDR_MISSED_FRAMES);
+        end
+      settle({"skip counts ", when}, 4000, tiles);
+      quiet = 1'b0;
+    endtask
+
+    // The global reset ends while the south row is switched off, so the north windows leave
+    // reset with every south source absent. The south row is powered after it.
+    task power_on_cold();
+      longint released;
+      for (int p = 0; p < PORTS; p++) begin
+        tx_ready_percent[p] = 100;
+        feed_gap[p] = 0;
+      end
+      feed_flat = 1'b1;
+      pwr_south_iso = 1'b1;
+      pwr_south_rst_n = 1'b0;
+      global_reset(6);
+      for (int p = 4; p < PORTS; p++) begin
+        idle_to[p] = NEVER;
+        hold_exempt[p] = NEVER;
+        model.absent[p] = 1'b1;
+      end
+      model.enter_reset(SOUTH);
+      ticks(20);
+      power_up_south(1'b0, released);
+      ticks(10);
+    endtask
+
+    // north port 0 to north port 1 and south port 4 to port 5, then port 4 starts a flow to port 1
+    task bringup_new_flow();
+      schedule first = new;
+      schedule second = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      bit [15:0] change = tag + 16'd9;
+      power_on_cold();
+      first.frame(0, 0, 30, 1, 1'b1);
+      first.frame(4, 0, 30, 5, 1'b1);
+      first.build_receive();
+      second.frame(0, 0, 30, 2, 1'b1);
+      second.frame(4, 0, 18, 5, 1'b0);
+      second.frame(4, 20, 10, 1, 1'b1);
+      second.build_receive();
+      configure(ALL, first, null, tag);
+      stream(8'h11, first, tag, 8);
+      settle("first flows", 4000);
+
+      // the streams hold before the tag ahead of the commit tag
+      configure(ALL, second, first, change);
+      stream(8'h11, first, change - 16'd1, 16);
+      for (int p = 0; p < PORTS; p += 4) begin
+        feed_later[p] = second;
+        feed_switch[p] = change;
+      end
+      settle("new flow after a commit", 8000);
+      check_skips(8'h26, "after a new flow");
+    endtask
+
+    // Port 1 lists a north frame at slot 0 and a south frame at slot 20 from the first tag. The
+    // south row is then reset alone in the middle of that south frame, which clears its tables,
+    // and port 0 goes on sending to ports 1 and 2.
+    task bringup_listed();
+      schedule plan = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      longint start;
+      longint released;
+      power_on_cold();
+      plan.frame(0, 0, 4, 1, 1'b0);
+      plan.frame(0, 6, 24, 2, 1'b1);
+      plan.frame(4, 0, 18, 5, 1'b0);
+      plan.frame(4, 20, 10, 1, 1'b1);
+      plan.build_receive();
+      configure(ALL, plan, null, tag);
+      stream(8'h11, plan, tag, 40);
+      ticks(200);
+      start = cycle;
+      while (!(in_frame[1] && !broken[1] && current[1] != null && current[1].source == 4 && word_index[1] == 2)) begin
+        tick();
+        if (cycle - start > 400) begin
+          fail("no frame of source 4 reached port 1");
+          break;
+        end
+      end
+
+      south_reset_begin();
+      ticks(10);
+      south_reset_end(released);
+      ticks(60);
+      mark();
+      ticks(200);
+      $display("note: after a south reset: rx port 0 %0d, tx port 1 %0d, tx port 2 %0d words per 1000 cycles",
+               rx_rate(0), tx_rate(1), tx_rate(2));
+      if (rx_rate(0) == 0 || tx_rate(1) == 0 || tx_rate(2) == 0) fail("north ports stopped after a south reset");
+      feed_left[0] = 0;
+      settle("north streams after a south reset", 4000, NORTH);
+      check_skips(8'h06, "after a south reset");
+    endtask
+
+    // every port sends, and windows 2 and 5 list south sources that reach them late
+    task bringup_schedule();
+      schedule plan = new;
+      bit [15:0] tag = 16'd37;
+      power_on_cold();
+      frame_chain(plan, 0, '{7, 9, 4, 3, 0, 11});
+      frame_chain(plan, 1, '{3, 3, 4, 5, 7, 4, 1, 8, 7, 1});
+      frame_chain(plan, 2, '{4, 6, 5, 3, 5, 1, 2, 4});
+      frame_chain(plan, 3, '{6, 9, 7, 18});
+      frame_chain(plan, 4, '{2, 3, 5, 18, 2, 4});
+      frame_chain(plan, 5, '{3, 4, 7, 10});
+      frame_chain(plan, 6, '{3, 3, 6, 25});
+      frame_chain(plan, 7, '{2, 2, 4, 3, 4, 20});
+      plan.build_receive();
+      configure(ALL, plan, null, tag);
+      stream(ALL, plan, tag, 12);
+      ticks(150);
+      mark();
+      ticks(300);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("note: bring-up schedule port %0d: rx %0d tx %0d words per 1000 cycles", p, rx_rate(p), tx_rate(p));
+        if (rx_rate(p) == 0 || tx_rate(p) == 0) fail($sformatf("port %0d stopped under the bring-up schedule", p));
+      end
+      settle("bring-up schedule", 4000);
+      check_skips(ALL, "after the bring-up schedule");
+    endtask
+
+    // one south port streams to one north port from bring-up, starting after a delay of its own
+    task bringup_latency(int delay);
+      schedule plan = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      power_on_cold();
+      plan.frame(5, 0, 30, 2, 1'b1);
+      plan.build_receive();
+      configure(ALL, plan, null, tag);
+      track_latency = 1'b1;
+      latency_max = 0;
+      latency_min = NEVER;
+      feed_skew[5] = delay;
+      stream(8'h20, plan, tag, 4);
+      settle("single stream from bring-up", 4000);
+      track_latency = 1'b0;
+      $display("note: latency of a single stream from bring-up %0d to %0d cycles", latency_min, latency_max);
+      if (latency_max != LATENCY_CYCLES || latency_min != LATENCY_CYCLES)
+        fail($sformatf("latency of a single stream from bring-up ranged from %0d to %0d cycles, the specification gives %0d",
+                       latency_min, latency_max, LATENCY_CYCLES));
+      check_skips(8'h04, "after the single stream");
+    endtask
+
+    task run_bringup();
+      bringup_new_flow();
+      bringup_listed();
+      bringup_schedule();
+      // the first word can reach a window in either of two phases of its walk
+      for (int delay = 0; delay < 2; delay++) bringup_latency(delay);
+    endtask
+
+    // Source 1 leaves out one tag, and port 2 waits at its entry with the queue empty. The next
+    // frame of source 1 for port 2 sits behind one for port 3, and port 3 waits for a frame of
+    // source 0 that is held behind the one that port 2 keeps in its full queue.
+    task run_ahead();
+      schedule plan = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      bit [15:0] left_out;
+      longint skip_from;
+      start_run(ALL, 4'b0000);
+      feed_flat = 1'b1;
+      plan.frame(0, 0, 4, 2, 1'b0);
+      plan.frame(0, 6, 24, 3, 1'b1);
+      plan.frame(1, 0, 5, 4, 1'b0);
+      plan.frame(1, 7, 20, 3, 1'b0);
+      plan.frame(1, 29, 1, 2, 1'b1);
+      plan.build_receive();
+      configure(ALL, plan, null, tag);
+      left_out = tag + 16'd8;
+      stream(8'h01, plan, tag, 30);
+      stream(8'h02, plan, tag, 8);
+      mark();
+      while (feed_left[1] != 0) tick();
+
+      // the queue still holds a cycle, so the stream goes on without a gap
+      feed_tag[1] = left_out + 16'd1;
+      feed_left[1] = 21;
+      while (model.last_tag[1] != left_out + 16'd1) tick();
+      skip_from = cycle;
+      $display("note: source 1 left out tag %0d at cycle %0d, %0d cycles into the streams", left_out, cycle, cycle - mark_cycle);
+      ticks(100);
+      mark();
+      ticks(300);
+      for (int p = 0; p < 5; p++)
+        $display("note: after the left-out tag port %0d: rx %0d tx %0d words per 1000 cycles", p, rx_rate(p), tx_rate(p));
+      for (int p = 0; p < 2; p++) if (rx_rate(p) == 0) fail($sformatf("rx port %0d took no word after the left-out tag", p));
+      for (int p = 2; p < 5; p++) if (tx_rate(p) == 0) fail($sformatf("tx port %0d moved no word after the left-out tag", p));
+      settle("streams after the left-out tag", 3000);
+      check_status(8'h1C, "after the left-out tag");
+      if (model.counters[2][MISSED_FRAMES] != 1)
+        fail($sformatf("model skipped %0d entries of port 2, expected the one of the left-out tag", model.counters[2][MISSED_FRAMES]));
+    endtask
+
+    // resets of one to three edges
+
+    function int first_word(reset_edges_t edges, int p);
+      return p < 4 ? edges.first_north : edges.first_south;
+    endfunction
+
+    function int hold_last(reset_edges_t edges, int p);
+      return p < 4 ? edges.hold_last_north : edges.hold_last_south;
+    endfunction
+
+    // rst_n sampled low at the given number of edges, which also clears a word taken at edge a
+    task reset_pulse(int edges, output longint released);
+      longint first = cycle + 1;
+      for (int p = 0; p < PORTS; p++) begin
+        idle_from[p] = first + GLOBAL_RESET_EDGES.hold_first;
+        idle_to[p] = first + edges - 1 + hold_last(GLOBAL_RESET_EDGES, p);
+        hold_exempt[p] = NEVER;
+      end
+      rst_n = 1'b0;
+      tick();
+      stop_feeding(ALL);
+      ticks(edges - 1);
+      rst_n = 1'b1;
+      released = cycle;
+      model.enter_reset(ALL);
+      model.reset_spine();
+      for (int p = 0; p < PORTS; p++) begin
+        model.absent[p] = 1'b0;
+        broken[p] = 1'b0;
+        skipped[p] = 0;
+        skipped_errors[p] = 0;
+        skipped_stale[p] = 0;
+        hedges_seen[p] = 0;
+        hedge_errors[p] = 0;
+        seen_closed[p] = 0;
+        hold_exempt[p] = cycle + 3;
+        for (int d = 0; d < PORTS; d++) edge_slack[p][d] = 0;
+      end
+      abandon(ALL);
+      model.leave_reset(ALL);
+      model.unjoin(SOUTH, NORTH);
+    endtask
+
+    // pwr_south_rst_n sampled low at the given number of edges, with the router idle
+    task south_pulse(int edges, output longint released);
+      longint first = cycle + 1;
+      for (int p = 4; p < PORTS; p++) begin
+        idle_from[p] = first + SOUTH_RESET_EDGES.hold_first;
+        idle_to[p] = first + edges - 1 + SOUTH_RESET_EDGES.hold_last_south;
+        hold_exempt[p] = NEVER;
+      end
+      pwr_south_rst_n = 1'b0;
+      absence_edge = cycle;
+      stop_feeding(SOUTH);
+      ticks(edges);
+      pwr_south_rst_n = 1'b1;
+      released = cycle;
+      absence_begins(SOUTH);
+      model.enter_reset(SOUTH);
+      abandon(SOUTH);
+      model.leave_reset(SOUTH);
+      model.end_absence(SOUTH);
+      for (int p = 4; p < PORTS; p++) hold_exempt[p] = cycle + 4;
+    endtask
+
+    // tx held across a reset in mid-traffic moves again once the reset has cleared the tx registers
+    function void release_tx(longint released);
+      if (cycle >= released + 3)
+        for (int p = 0; p < PORTS; p++) tx_ready_low[p] = 1'b0;
+    endfunction
+
+    // every port takes its first word by the edge of the reset table
+    task first_words(bit [PORTS-1:0] ports, longint released, reset_edges_t edges, string what);
+      longint count [PORTS];
+      longint taken [PORTS];
+      bit waiting = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        count[p] = rx_count[p];
+        taken[p] = -1;
+      end
+      while (waiting && cycle <= released + 12) begin
+        tick();
+        release_tx(released);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (ports[p] && taken[p] < 0 && rx_count[p] != count[p]) taken[p] = rx_last[p];
+          if (ports[p] && taken[p] < 0) waiting = 1'b1;
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p] && (taken[p] < 0 || taken[p] > released + first_word(edges, p)))
+          fail($sformatf("%s: port %0d took its first word at edge b + %0d, expected by b + %0d", what, p,
+                         taken[p] < 0 ? -1 : taken[p] - released, first_word(edges, p)));
+    endtask
+
+    // A read on every port from the first cycle after the reset, then tables and one frame per port
+    // to itself, which is released only if the port's framing survived the read.
+    task pulse_access(bit [PORTS-1:0] ports, longint released, reset_edges_t edges, string what);
+      schedule plan = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      longint start = cycle;
+      bit waiting = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p]) push_read(p, p % 4, ADDR_SLOT_SHADOW + 12'(p));
+      first_words(ports, released, edges, what);
+      while (waiting) begin
+        tick();
+        release_tx(released);
+        waiting = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (ports[p] && response_log[p].size() < reads_sent[p]) waiting = 1'b1;
+        if (waiting && cycle - start > 300) begin
+          for (int p = 0; p < PORTS; p++)
+            if (ports[p] && response_log[p].size() < reads_sent[p])
+              fail($sformatf("%s: read of port %0d not answered in 300 cycles", what, p));
+          return;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        plan.frame(p, 0, 4, p, 1'b1);
+        plan.receive[p][0] = receive_entry(p, 0, 1'b0);
+      end
+      configure(ports, plan, null, tag);
+      stream(ports, plan, tag, 2);
+      settle({what, ", frames after the read"}, 2000, ports);
+    endtask
+
+    // every port sends one 6-word frame to each port of its own row
+    function void row_square(schedule plan);
+      plan.clear();
+      for (int s = 0; s < PORTS; s++)
+        for (int j = 0; j < 4; j++) plan.frame(s, 8 * j, 6, (s & 4) + (s + j) % 4, j == 3);
+      plan.build_receive();
+    endfunction
+
+    task run_pulses();
+      schedule plan = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      longint released;
+      start_run(ALL, 4'b0000);
+      feed_flat = 1'b1;
+
+      // mid-traffic, with tx held so that no frame word moves across the reset
+      row_square(plan);
+      configure(ALL, plan, null, tag);
+      stream(ALL, plan, tag, 20);
+      ticks(150);
+      for (int p = 0; p < PORTS; p++) tx_ready_low[p] = 1'b1;
+      tick();
+      reset_pulse(1, released);
+      pulse_access(ALL, released, GLOBAL_RESET_EDGES, "rst_n low at 1 edge in mid-traffic");
+      if (errors != 0) return;
+
+      // idle router
+      for (int edges = 1; edges <= 2; edges++) begin
+        reset_pulse(edges, released);
+        pulse_access(ALL, released, GLOBAL_RESET_EDGES, $sformatf("rst_n low at %0d edges", edges));
+        if (errors != 0) return;
+      end
+      for (int edges = 1; edges <= 3; edges++) begin
+        south_pulse(edges, released);
+        pulse_access(SOUTH, released, SOUTH_RESET_EDGES, $sformatf("pwr_south_rst_n low at %0d edges", edges));
+        if (errors != 0) return;
+      end
+
+      check_status(ALL, "after pulses");
+    endtask
+
+    // configuration traffic of other ports
+
+    // cycles from a read's crc word at rx to its response at tx, or -1 after most cycles
+    task timed_read(int p, int most, output longint waited);
+      int logged = response_log[p].size();
+      int pending = model.responses[p].size();
+      longint start = cycle;
+      longint accepted = -1;
+      waited = -1;
+      push_read(p, p, ADDR_SLOT_SHADOW);
+      while (cycle - start < most) begin
+        tick();
+        if (accepted < 0 && model.responses[p].size() > pending) accepted = cycle;
+        if (response_log[p].size() > logged) begin
+          waited = cycle - accepted;
+          return;
+        end
+      end
+    endtask
+
+    // Port lower writes 400 registers back to back while port higher streams 6-word frames to
+    // destination and sends one read.
+    task fairness_case(int lower, int higher, int destination, int bound);
+      schedule plan = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      longint waited;
+      int frames;
+      int least = (1000 - bound) / 8;
+      plan.frame(higher, 0, 6, destination, 1'b1);
+      plan.build_receive();
+      configure(8'(1 << higher) | 8'(1 << destination), plan, null, tag);
+      stream(8'(1 << higher), plan, tag, 1000);
+      ticks(60);
+      for (int k = 0; k < 400; k++)
+        push_write(lower, lower, ADDR_SLOT_SHADOW + 12'(k % SLOTS), 32'(stimulus.next()));
+      ticks(100);
+
+      // the read goes between two emulation cycles of the stream
+      mark();
+      timed_read(higher, 1000, waited);
+      if (cycle - mark_cycle < 1000) ticks(int'(1000 - (cycle - mark_cycle)));
+      frames = int'((tx_count[destination] - mark_tx[destination]) / 8);
+      $display("note: port %0d writes, port %0d read answered after %0d cycles, %0d frames to port %0d in 1000 cycles",
+               lower, higher, waited, frames, destination);
+      if (waited < 0 || waited > bound)
+        fail($sformatf("port %0d read beside the writes of port %0d: answered after %0d cycles, bound %0d",
+                       higher, lower, waited, bound));
+      if (frames < least)
+        fail($sformatf("port %0d frames beside the writes of port %0d: %0d in 1000 cycles, expected at least %0d",
+                       higher, lower, frames, least));
+      feed_left[higher] = 0;
+      push_read(lower, lower, ADDR_SLOT_SHADOW + 12'(399 % SLOTS));
+      settle("writes beside frames", 4000);
+    endtask
+
+    // every other port sends reads back to back while port higher sends one
+    task read_flood(int higher, int bound);
+      longint waited;
+      for (int p = 0; p < PORTS; p++)
+        if (p != higher)
+          for (int k = 0; k < 6; k++) push_read(p, p, ADDR_SLOT_SHADOW + 12'(k));
+      ticks(20);
+      timed_read(higher, 1000, waited);
+      $display("note: port %0d read among reads of every other port answered after %0d cycles", higher, waited);
+      if (waited < 0 || waited > bound)
+        fail($sformatf("port %0d read among reads of every other port: answered after %0d cycles, bound %0d",
+                       higher, waited, bound));
+      settle("read flood", 2000);
+    endtask
+
+    // The bound takes the read alone and, for each of the seven other inputs, one read with its
+    // response, each as long as the decoder takes for a read of its own port.
+    task run_fairness();
+      longint alone;
+      longint turn;
+      int logged;
+      int bound;
+      start_run(ALL, 4'b0000);
+      feed_flat = 1'b1;
+      timed_read(2, 400, alone);
+      logged = response_log[2].size();
+      push_read(2, 2, ADDR_SLOT_SHADOW);
+      push_read(2, 2, ADDR_SLOT_SHADOW);
+      while (response_log[2].size() == logged) tick();
+      turn = cycle;
+      while (response_log[2].size() == logged + 1) tick();
+      turn = cycle - turn;
+      bound = int'(alone + (PORTS - 1) * turn);
+      $display("note: read alone %0d cycles, next read %0d cycles later, bound %0d", alone, turn, bound);
+
+      fairness_case(0, 3, 2, bound);
+      if (errors != 0) return;
+      fairness_case(1, 6, 7, bound);
+      if (errors != 0) return;
+      read_flood(7, bound);
+      check_status(8'hCC, "after fairness");
+    endtask
+
+    // context writes across a commit
+
+    // One write to the unpack context that the receive table of port is leaving, landing at
+    // offset cycles from the header of the last frame released under it.
+    task late_write_step(schedule plan, int source, int port, int writer, int offset);
+      schedule held = new;
+      bit select = plan.receive[port][0][9];
+      int which = UNPACK0 + select;
+      int index = stimulus.below(CONTEXT_WORDS);
+      bit [31:0] previous = model.contexts[port][which][32 * index +: 32];
+      bit [31:0] value = previous ^ (32'(stimulus.next()) | 32'd1);
+      bit [15:0] change = model.last_tag[source] + 16'd3;
+      int first = reads_sent[writer];
+      context_write write = null;
+      bit [31:0] seen;
+
+      held.copy(plan);
+      plan.receive[port][0][9] = !select;
+      push_shadows(port, plan, held);
+      push_write(port, port, ADDR_COMMIT, {15'd0, 1'b1, change});
+      push_read(port, port, ADDR_COMMIT);
+      while (model.last_tag[source] != change - 16'd2) tick();
+
+      // the frame of tag change - 1 moves its header at rx 32 cycles later
+      push_word(writer, config_header(1'b0, port, 12'(32 * which + index)), 29 + offset);
+      push_word(writer, {96'(stimulus.word()), value});
+      push_word(writer, stimulus.word());
+      push_read(writer, port, 12'(32 * which + index));
+      push_read(writer, port, ADDR_REFUSED_WRITES);
+      wait_reads(8'(1 << writer) | 8'(1 << port), "context read back");
+      if (errors > 40) return;
+
+      // an undecided write is settled by its read-back
+      seen = response_log[writer][first][31:0];
+      if (model.undecided.size() != 0) begin
+        write = model.undecided[0];
+        if (seen != previous && seen != value)
+          fail($sformatf("unpack context %0d word %0d of tile %0d read %h after a write of %h over %h",
+                         select, index, port, seen, value, previous));
+        model.decide_write(write, seen == value);
+      end
+      if (response_log[writer][first + 1][15:0] != model.counters[port][REFUSED_WRITES])
+        fail($sformatf("refused_writes of tile %0d read %0d after a write %0s at offset %0d, expected %0d",
+                       port, response_log[writer][first + 1][15:0], seen == value ? "taken" : "refused", offset,
+                       model.counters[port][REFUSED_WRITES]));
+      $display("note: unpack write at offset %0d %0s%0s", offset, seen == value ? "taken" : "refused",
+               write == null ? "" : " (either allowed)");
+    endtask
+
+    task run_late_write();
+      schedule plan = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      int source = 1;
+      int port = 3;
+      int writer = 0;
+      start_run(8'(1 << source), 4'b1101, 8'(1 << port));
+      plan.frame(source, 0, 30, port, 1'b1, stimulus, 0);
+      plan.receive[port][0] = receive_entry(source, 0, 1'(stimulus.below(2)));
+      configure(8'(1 << source) | 8'(1 << port), plan, null, tag);
+      stream(8'(1 << source), plan, tag, 1000);
+      while (model.last_tag[source] != tag + 16'd1) tick();
+      for (int offset = -4; offset <= 50; offset++) begin
+        late_write_step(plan, source, port, writer, offset);
+        if (errors > 40) return;
+      end
+      feed_left[source] = 0;
+      settle("late writes", 4000);
+      check_status(8'(1 << port), "after late writes");
+    endtask
+
     function new(string name, int run_seed);
       test_name = name;
       seed = run_seed;
@@ -1806,13 +2371,28 @@ package vwr_bench_pkg;
         "workload": run_workload();
         "latency": run_latency();
         "orders": run_orders();
-        "config": run_config();
-        "absence": run_absence();
-        "resets": run_resets();
+        "config": begin
+          run_config();
+          run_fairness();
+        end
+        "absence": begin
+          run_absence();
+          run_bringup();
+        end
+        "resets": begin
+          run_resets();
+          run_pulses();
+        end
         "commit": run_commit();
         "contention": run_contention();
-        "credits": run_credits();
-        "contexts": run_contexts();
+        "credits": begin
+          run_credits();
+          run_ahead();
+        end
+        "contexts": begin
+          run_contexts();
+          run_late_write();
+        end
         "slots": run_slots();
         "overload": run_overload();
         default: fail({"unknown test ", test_name});

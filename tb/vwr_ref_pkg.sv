@@ -137,6 +137,7 @@ package vwr_ref_pkg;
     bit uncertain;
     bit truncated;
     longint delivered;
+    int unpack_select;
   endclass
 
   // a released frame; its words are known as far as the source has sent them
@@ -205,6 +206,21 @@ package vwr_ref_pkg;
     longint accepted;
   endclass
 
+  // how the model judges a context write
+  localparam int WRITE_TAKEN = 0;
+  localparam int WRITE_REFUSED = 1;
+  localparam int WRITE_UNDECIDED = 2;
+
+  // a context write whose outcome rests on the cycle in which it lands
+  class context_write;
+    int tile;
+    int which;
+    int index;
+    bit [31:0] value;
+    bit [31:0] previous;
+    longint accepted;
+  endclass
+
   class vwr_model;
 
     bit [11:0] slot_active [PORTS][SLOTS];
@@ -227,6 +243,8 @@ package vwr_ref_pkg;
     int position [PORTS];
     int phase [PORTS];
     bit [15:0] last_tag [PORTS];
+    int last_slot [PORTS];
+    bit sent_header [PORTS];
     link_frame building [PORTS];
     word_t request_header [PORTS];
     word_t request_data [PORTS];
@@ -249,6 +267,16 @@ package vwr_ref_pkg;
 
     tx_frame expected [PORTS][$];
     read_check responses [PORTS][$];
+
+    // configuration packets that completed at rx and wait for the decoder
+    bit [PORTS-1:0] decoder_waiting;
+    int decoder_last = PORTS - 1;
+
+    // frames released under each unpack context whose crc word has not yet reached rx, and the
+    // cycle by which every word released under the context has left the unpack network
+    int unpack_open [PORTS][2];
+    longint unpack_clear [PORTS][2];
+    context_write undecided [$];
 
     function new();
       for (int t = 0; t < PORTS; t++) begin
@@ -284,10 +312,15 @@ package vwr_ref_pkg;
       position[t] = 0;
       phase[t] = AT_HEADER;
       building[t] = null;
+      sent_header[t] = 1'b0;
       synced[t] = 1'b0;
       expected_tag[t] = '0;
       entry[t] = 0;
       for (int s = 0; s < PORTS; s++) queues[t * PORTS + s].delete();
+      for (int c = 0; c < 2; c++) begin
+        unpack_open[t][c] = 0;
+        unpack_clear[t][c] = 0;
+      end
       hedges[t].delete();
       expected[t].delete();
       responses[t].delete();
@@ -317,14 +350,27 @@ package vwr_ref_pkg;
       if (address < 12'h080) begin
         int which = address[6:5];
         int index = address[4:0];
+        int verdict = WRITE_TAKEN;
         if (index >= CONTEXT_WORDS) return;
-        if (context_in_use(t, which)) begin
+        if (context_in_use(t, which)) verdict = WRITE_REFUSED;
+        else if (which >= UNPACK0) verdict = unpack_verdict(t, which[0]);
+        if (verdict == WRITE_REFUSED) begin
           counters[t][REFUSED_WRITES]++;
           return;
         end
-        contexts[t][which][32 * index +: 32] = value;
-        context_known[t][which][index] = 1'b1;
-        maps[t][which] = network_map(contexts[t][which]);
+        if (verdict == WRITE_UNDECIDED) begin
+          context_write write = new;
+          write.tile = t;
+          write.which = which;
+          write.index = index;
+          write.value = value;
+          write.previous = contexts[t][which][32 * index +: 32];
+          write.accepted = now;
+          undecided.push_back(write);
+          context_known[t][which][index] = 1'b0;
+          return;
+        end
+        store_context(t, which, index, value);
       end else if (address < 12'h0A0) begin
         slot_shadow[t][address[4:0]] = value[11:0];
       end else if (address < 12'h0C0) begin
@@ -413,8 +459,7 @@ package vwr_ref_pkg;
       end
       frame.delivered = now;
       queues[d * PORTS + s].push_back(frame);
-      // a header that reaches a window before it has synchronized does not rejoin its source
-      if (!joined[d][s] && synced[d]) begin
+      if (!joined[d][s]) begin
         joined[d][s] = 1'b1;
         join_time[d][s] = now;
       end
@@ -462,7 +507,7 @@ package vwr_ref_pkg;
         end
         REQUEST_CRC: begin
           phase[port] = AT_HEADER;
-          config_request(port, cycle);
+          decoder_waiting[port] = 1'b1;
         end
         IN_DATA: begin
           link_frame frame = building[port];
@@ -481,6 +526,7 @@ package vwr_ref_pkg;
           frame.crc_word[31:0] = frame.crc ^ 32'(crc_inject[port]);
           frame.origin.push_back(cycle);
           frame.complete = 1'b1;
+          unpack_closed(frame, cycle);
           if (frame.released && frame.crc_word[31:0] != frame.crc && !in_reset[frame.destination])
             counters[frame.destination][CRC_ERRORS]++;
           building[port] = null;
@@ -517,6 +563,8 @@ package vwr_ref_pkg;
           frame.header[DEST_LSB +: 3] = slot_entry[5:3];
           frame.crc = crc_word(32'hFFFF_FFFF, frame.header);
           last_tag[port] = frame.tag;
+          last_slot[port] = frame.slot;
+          sent_header[port] = 1'b1;
           frame.origin.push_back(cycle);
           counters[port][FRAMES_SENT]++;
           building[port] = frame;
@@ -540,6 +588,7 @@ package vwr_ref_pkg;
         released.joining = 1'b1;
       end
       frame.released = 1'b1;
+      unpack_released(d, frame, select);
       if (released.crc_error()) counters[d][CRC_ERRORS]++;
       counters[d][FRAMES_RELEASED]++;
       expected[d].push_back(released);
@@ -548,6 +597,8 @@ package vwr_ref_pkg;
     function void commit_receive(int d);
       for (int i = 0; i < SLOTS; i++) receive_active[d][i] = receive_shadow[d][i];
       receive_pending[d] = 1'b0;
+      // a table taken while a source is present joins that source without a race
+      for (int s = 0; s < PORTS; s++) if (!absent[s]) joined[d][s] = 1'b1;
     endfunction
 
     function void window_step(int d);
@@ -587,6 +638,12 @@ package vwr_ref_pkg;
             entry[d]++;
             continue;
           end
+          // the source has sent a later key, so the listed frame never comes
+          if (synced[d] && sent_header[s] && key_order(last_tag[s], last_slot[s], expected_tag[d], slot) > 0) begin
+            counters[d][MISSED_FRAMES]++;
+            entry[d]++;
+            continue;
+          end
           return;
         end
         head = queues[d * PORTS + s][0];
@@ -617,8 +674,77 @@ package vwr_ref_pkg;
       end
     endfunction
 
+    // The model releases a frame when its header moves at rx, so these cycles are estimates. A
+    // write lands LANDING_EARLY to LANDING_LATE cycles after its crc word moves at rx, a word has
+    // left the unpack network UNPACK_CLEAR cycles after it moved at rx, and a design may keep the
+    // context in use CLEAR_SLACK cycles longer.
+    localparam int LANDING_EARLY = 6;
+    localparam int LANDING_LATE = 14;
+    localparam int UNPACK_CLEAR = 18;
+    localparam int CLEAR_SLACK = 4;
+
+    function void unpack_released(int d, link_frame frame, bit select);
+      frame.unpack_select = select;
+      if (!frame.complete) unpack_open[d][select]++;
+      else unpack_done(d, select, now + frame.length + 1);
+    endfunction
+
+    function void unpack_done(int d, bit select, longint last_word);
+      if (last_word + UNPACK_CLEAR > unpack_clear[d][select]) unpack_clear[d][select] = last_word + UNPACK_CLEAR;
+    endfunction
+
+    // a frame's last word has moved at rx, or its source has gone
+    function void unpack_closed(link_frame frame, longint cycle);
+      int d = frame.destination;
+      if (!frame.released || in_reset[d] || unpack_open[d][frame.unpack_select] == 0) return;
+      unpack_open[d][frame.unpack_select]--;
+      unpack_done(d, frame.unpack_select, cycle);
+    endfunction
+
+    // refused while a word released under the context may still meet the write on its way to tx
+    function int unpack_verdict(int t, bit select);
+      longint clear = unpack_clear[t][select];
+      if (unpack_open[t][select] != 0 && now + 1 + UNPACK_CLEAR > clear) clear = now + 1 + UNPACK_CLEAR;
+      if (now + LANDING_LATE <= clear) return WRITE_REFUSED;
+      if (now + LANDING_EARLY > clear + CLEAR_SLACK) return WRITE_TAKEN;
+      return WRITE_UNDECIDED;
+    endfunction
+
+    function void store_context(int t, int which, int index, bit [31:0] value);
+      contexts[t][which][32 * index +: 32] = value;
+      context_known[t][which][index] = 1'b1;
+      maps[t][which] = network_map(contexts[t][which]);
+    endfunction
+
+    // the bench has read back the word of an undecided write
+    function void decide_write(context_write write, bit taken);
+      if (taken) store_context(write.tile, write.which, write.index, write.value);
+      else begin
+        counters[write.tile][REFUSED_WRITES]++;
+        context_known[write.tile][write.which][write.index] = 1'b1;
+      end
+      foreach (undecided[k])
+        if (undecided[k] == write) begin
+          undecided.delete(k);
+          break;
+        end
+    endfunction
+
+    // packets that complete in one cycle are taken in turn from the input after the one served last
+    function void serve_decoder(longint cycle);
+      int start = decoder_last;
+      for (int k = 1; k <= PORTS; k++) begin
+        int port = (start + k) % PORTS;
+        if (!decoder_waiting[port]) continue;
+        decoder_waiting[port] = 1'b0;
+        decoder_last = port;
+        config_request(port, cycle);
+      end
+    endfunction
+
     function void step(longint cycle);
       now = cycle;
+      serve_decoder(cycle);
       for (int d = 0; d < PORTS; d++) window_step(d);
     endfunction
 
@@ -631,6 +757,7 @@ package vwr_ref_pkg;
         if (building[s] != null) begin
           building[s].truncated = 1'b1;
           building[s].complete = 1'b1;
+          unpack_closed(building[s], now);
           building[s] = null;
         end
         for (int d = 0; d < PORTS; d++) begin

@@ -82,7 +82,7 @@ proc eco_setup_paths {rounds path_count stage_delay {vt_first 0} {margin 0.0}} {
           continue
         }
         set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] isSequential] || [$inst isBlock]} {
+        if {[[$inst getMaster] isSequential] || [$inst isBlock] || [$inst isDoNotTouch]} {
           continue
         }
         dict set chosen [$inst getName] $inst

@@ -139,6 +139,11 @@ for {set round 1} {$round <= 4} {incr round} {
       }
     }
     set wire_bound [expr {$load_slew > 2.0 * $driver_slew}]
+    # A cell that the level keeps (a clamp) cannot change its master, and the
+    # database refuses the swap, so its net is buffered instead.
+    if {[$inst isDoNotTouch]} {
+      set wire_bound 1
+    }
     # An LVT driver first becomes its SLVT twin, which has the same footprint
     # and pins, so that it keeps its place and its wires. A driver sized up
     # instead moves on legalization, and its net is routed again: on the

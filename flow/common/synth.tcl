@@ -46,9 +46,12 @@ foreach lib $liberty_files {
 }
 
 # elaboration
+# Every Yosys read defines SYNTHESIS, the simulations' conversions as well, so
+# the kit cells that the RTL instantiates for this flow alone (the isolation
+# clamps) are selected by ASAP7_CELLS.
 set sources $rtl_files
 lappend sources flow/common/clock_gate_asap7.sv
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$sources
+read_slang -D SYNTHESIS -D ASAP7_CELLS --keep-hierarchy --ignore-assertions --top $design {*}$sources
 hierarchy -check -top $design
 
 # register arrays as written

@@ -19,6 +19,35 @@ foreach name [concat $north_tiles $south_tiles] {
     error "$name VDD is not on $expected"
   }
 }
+
+# clamp cells
+# Each south tile output's one load, its AND2 clamp, is marked do not touch,
+# so that no repair or ECO resizes, swaps or removes it. The mark comes only
+# now, since global_connect skips the supply pins of marked cells.
+set clamps 0
+foreach name $south_tiles {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set inst [$load getInst]
+      if {![string match AND2x2_ASAP7_75t_L [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "A"} {
+        error "[$inst getName] reads $name's output [[$iterm getNet] getName] and is no AND2 clamp on its A pin"
+      }
+      if {[[$inst findITerm VDD] getNet] ne [$block findNet VDD]} {
+        error "clamp [$inst getName] is not on VDD"
+      }
+      $inst setDoNotTouch 1
+      incr clamps
+    }
+  }
+}
+puts "$clamps clamp cells kept from repair"
+
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
 # bumps

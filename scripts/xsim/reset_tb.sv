@@ -41,10 +41,15 @@ module reset_tb;
   // registers must start unknown, or the check below proves nothing
   bit started_unknown = 1'b0;
 
+  // Sampled before the first edge, because the handshake registers see the
+  // reset pin directly and are known from that edge on.
+  initial begin
+    #1;
+    started_unknown = `UNKNOWN({tx_valid, rx_ready});
+  end
+
   always @(negedge clk) begin
     cycle++;
-    if (cycle == 1)
-      started_unknown = `UNKNOWN({tx_valid, rx_ready});
     if (checking) begin
       for (int port = 0; port < PORTS; port++) begin
         if (`UNKNOWN(tx_valid[port])) begin

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-# The synthesized clamp is an inverter and a NOR2 with the isolation copy for
-# each bit. Each pair is replaced by a wire, as if the clamp had been left out.
+# Each bit of a synthesized clamp is an AND2 cell with the tile output on A,
+# and one inverter of the clamp drives every B. Each AND2 is replaced by a
+# wire from A to Y and the inverter is dropped, as if the clamp had been left
+# out.
 import re
 import sys
 
@@ -16,18 +18,17 @@ for match in cell.finditer(text):
 if not cells:
     sys.exit(f"no cells of {clamp} in {source}")
 
-inverted = {pins["Y"]: pins["A"] for kind, pins in cells.values() if kind.startswith("INV")}
 wires = []
+inverters = 0
 for kind, pins in cells.values():
-    if kind.startswith("NOR2"):
-        data = [net for net in (pins["A"], pins["B"]) if net in inverted]
-        if len(data) != 1:
-            sys.exit(f"a NOR2 of {clamp} has no single inverted data input")
-        wires.append(f"  assign {pins['Y']} = {inverted[data[0]]};\n")
-    elif not kind.startswith("INV"):
+    if kind.startswith("AND2"):
+        wires.append(f"  assign {pins['Y']} = {pins['A']};\n")
+    elif kind.startswith("INV"):
+        inverters += 1
+    else:
         sys.exit(f"{clamp} holds a {kind}, which this edit does not know")
-if len(wires) != len(inverted):
-    sys.exit(f"{clamp} has {len(wires)} gates for {len(inverted)} inverters")
+if inverters != 1:
+    sys.exit(f"{clamp} has {inverters} inverters, not one")
 
 text = cell.sub("", text)
 text = text.replace("\nendmodule", "\n" + "".join(wires) + "endmodule", 1)
