@@ -360,8 +360,8 @@ less the delay.
      - 413
    * - ``rst_n``
      - in
-     - 800
-     - 113
+     - 750
+     - 163
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 700
@@ -436,10 +436,14 @@ Configuration bus and reset
    ``cfg_wdata`` over the tile. The tile's ``rst_n`` comes from the top's
    reset pins without a register, and the top's port already uses 470 ps of
    the period. Inside the tile the pin reaches only the reset register and the
-   four handshake registers, through a gate and a reset mux (about 80 ps with
-   setup), so the tile keeps 113 ps with the allowance. The top gets 330 ps,
-   which at the wire rate above carries the pin about 660 um from the west
-   edge, about the distance to the farthest tile's pin.
+   four handshake registers, through a gate, the buffers that spread it over
+   the tile and a reset mux. The first placement of the tile needed about
+   105 ps for that path and 27 ps of setup, with the capturing register
+   clocked up to 45 ps ahead of the tile's mean, so the tile keeps 163 ps
+   with the allowance. The top gets 280 ps from its pin, at 470 ps, to the
+   tile pins, which lie up to about 650 um from the west edge. At the wire
+   rate above that is about 45 ps short, so the path is judged at the top's
+   placement.
 
 Shift mode
    The top gives its scan ports 40% of the 10 ns shift period at its own
@@ -539,7 +543,7 @@ ways:
      - latest arrival at the tile pin
    * - ``rst_n``
      - reset pins at the west edge, the south row's hold term in ``u_power``
-     - 800
+     - 750
      - latest arrival at the tile pin
    * - ``cfg_rvalid``, ``cfg_rdata``
      - read select in the config decoder

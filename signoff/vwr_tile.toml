@@ -77,4 +77,4 @@ input_ns = [0.0, 0.500]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.800]
+input_ns = [0.0, 0.750]

@@ -58,7 +58,7 @@ set_output_delay {*}$outside -min 0 $config_outputs
 # The pin comes from the top's reset input without a register, so that the
 # handshake registers refuse transfers one edge before the rest of the tile
 # is cleared. It reaches only those registers and the tile's reset register.
-set_input_delay {*}$outside -max 800 [get_ports rst_n]
+set_input_delay {*}$outside -max 750 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan chain ends
