@@ -325,8 +325,10 @@ Bench runs are named by their ``+test`` argument.
        the next re-arm or the tag wrap, so the two tables disagree for a while.
        Found by the bench's ``contexts`` run.
      - minor
-     - Open. The RTL follows the specification's wording. The specification
-       should say that such a commit is taken at the next cycle boundary.
+     - The specification states the outcome (Jird-VWR interface, section
+       Commit): a commit must be armed while every window's expected tag is
+       still before the commit tag, and one armed later keeps the receive
+       table pending until the tag comes round again.
      - ``test=contexts`` meets the case and checks only what the specification
        states.
    * - R23

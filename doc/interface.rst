@@ -77,7 +77,8 @@ to 7 form the south row and run from the switched supply VDD_SW.
 A word moves on a PHY port in a cycle in which valid and ready are both 1 at a
 rising edge of ``clk``. ``phyN_rx_ready`` is a register output and may fall
 while valid is 0 or 1. ``phyN_tx_valid`` stays 1, with the same data, until the
-word moves. Each port moves at most one word a cycle in each direction.
+word moves. The FPGA may drop ``phyN_rx_valid``, or change the word, in any
+cycle before the word has moved. Each port moves at most one word a cycle in each direction.
 
 Port tile ports
 ---------------
@@ -307,9 +308,10 @@ config decoder instead of an output.
    * - 124
      - response: the target was absent and the read returned 0
    * - 123:120
-     - target: tile 0 to 7, or 8 for the spine
+     - target: tile 0 to 7, or 8 for the spine; in a response, the target of
+       its read
    * - 111:100
-     - word address
+     - word address; in a response, the word address of its read
    * - 31:0
      - response: read data
 
@@ -332,7 +334,8 @@ not listed are 0.
 Tile registers
 --------------
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
+and bits that a row does not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +384,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
      - commit
      - rw
      - bits 15:0 commit tag; a write with bit 16 set arms both tables; read:
-       bit 16 slot table pending, bit 17 receive table pending
+       bits 15:0 commit tag, bit 16 slot table pending, bit 17 receive table
+       pending
    * - 0x102
      - window status
      - r
@@ -397,7 +401,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
    * - 0x10A
      - ``crc_errors``
      - r
-     - released frames whose CRC did not match
+     - released frames whose CRC did not match; a closed frame counts in
+       ``closed_frames`` only
    * - 0x10B
      - ``refused_writes``
      - r
@@ -458,6 +463,16 @@ Table writes go to the shadow copies. A write to the commit register with bit
   context unchanged, because a write to that context is refused until the
   frame's last word has reached the output register of the unpack network
   (section Tile registers).
+
+A commit must be armed before any FPGA sends the commit tag, while the
+expected tag of every window (window status) is still before it. A commit
+armed while a window already expects the commit tag keeps that window's
+receive table pending until the tag comes round again, while the slot table is
+copied at the tag's header. A commit whose write reaches the tile in the
+cycles around the slot-0 header of its tag either applies from that header or
+waits for the tag to come round again, and each frame follows one table
+whole. A configuration packet commits nothing, whatever its header slot
+holds.
 
 A commit tag that the stream never reaches leaves the tables pending. A write
 to the commit register always replaces the tag. With bit 16 clear it leaves
@@ -579,7 +594,9 @@ order. The response word (source 8) goes to the one-word response register.
 
 The receive table lists the frames that the port expects in one emulation
 cycle, in ascending key order: by slot, then by source. The list ends at the
-first invalid entry or after entry 31.
+first invalid entry or after entry 31. A receive table whose entry 0 is
+invalid releases nothing and leaves the window not synchronized, so the next
+commit is taken at once.
 
 .. list-table:: Receive-table entry (10 bits)
    :header-rows: 1
@@ -829,7 +846,8 @@ Latency
      - 1
 
 A word reaches tx 19 cycles after it is accepted at rx in an idle router,
-within the limit of 24. Words that stream at full rate without contention
+within the limit of 24. Latency counts from the edge at which the word moves
+at rx to the edge at which it moves at tx, with ``phyN_tx_ready`` held at 1. Words that stream at full rate without contention
 take the same 19 cycles each. Full rate holds from the first frame that a
 synchronized window releases, for as long as each frame that the window waits
 for has its header at the head of its queue by the cycle after the last word

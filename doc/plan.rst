@@ -533,9 +533,13 @@ ways:
      - absent register, credit register or last segment flop of the column
      - 250
      - latest arrival at the tile pin
-   * - ``xbar_out_*``, ``xbar_in_credit_*``, ``scan_out``
-     - clamp (south row), input FIFO, credit counters, port (scan)
+   * - ``xbar_out_*``, ``scan_out``
+     - clamp (south row), input FIFO, port (scan)
      - 700
+     - time from the tile pin to the top's register
+   * - ``xbar_in_credit_*``
+     - clamp (south row), credit counters of the tile's spine column
+     - 350
      - time from the tile pin to the top's register
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - config decoder in the middle of the spine
