@@ -46,6 +46,7 @@ top_group() {
     step "scan shift, top" make scan-sim-top SCAN_SIM_TILE_DB=build/vwr_tile/final.odb SCAN_SIM_TOP_DB=build/vwr_top/final.odb
     step "four-state reset" make xsim-reset
     step "isolation of the final top netlist" make xsim-iso XSIM_NETLIST=build/vwr_top/final.v
+    step "clamp cells of the final top netlist" make clamp-check CLAMP_CHECK_NETLIST=build/vwr_top/final.v
     step "flat timing" make flat-timing
     # the tile's map is fed where the top's grid reaches the tile, so it
     # waits for the top
