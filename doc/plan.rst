@@ -711,6 +711,43 @@ a review finding or a failing test, named in its commit.
        runs, from registers that start at random under a reset that starts
        high
      - made; bench 16 of 16
+   * - a window counts every present source as heard when it takes a
+       receive table; it keeps the next two receive entries, so a skipped
+       entry costs no refill cycle
+     - the bring-up part of ``test=absence``: after power-up the north
+       windows skipped the south sources until each first sent to them,
+       lost listed frames, stopped the router on one schedule and took 20
+       cycles a word
+     - made; bench 12 of 12
+   * - the config decoder serves its inputs round robin from the input
+       after the one taken last
+     - the fairness part of ``test=config``: a low port's back-to-back
+       writes held a higher port's read and its frames
+     - made; bench 12 of 12
+   * - a tile's ``rst_n`` comes from the reset pins, or the south row's hold
+       term, one register ahead of the rest of its reset; the handshake
+       registers clear from the first edge that samples it low, the rx
+       register and the logic behind it one edge later
+     - the pulses part of ``test=resets``: the word offered after a one-edge
+       reset moved at the edge that cleared the rx register and was lost
+     - made; bench 12 of 12; tile budget for ``rst_n`` 750 ps
+   * - an unpack context is in use until the last word of every frame
+       released under it has left the unpack network
+     - the second part of ``test=contexts``: a write taken after the commit
+       changed the words of the old table's last frame
+     - made; bench 12 of 12
+   * - an output without a grant sends its destination a progress word with
+       the key of one input's head frame, and a waiting window skips an
+       entry whose source has shown a later key
+     - the second part of ``test=credits``: a source that left out a tag
+       stopped the router at W = 4; the messages model's
+       ``messages_skip_no_progress`` deadlocks the same way
+     - made; bench 12 of 12; 25 flops an output
+   * - each isolation clamp bit an ``AND2x2_ASAP7_75t_L`` instance with the
+       tile output on A, kept through synthesis and repair
+     - the synthesized top mapped every clamp to an always-on inverter on
+       the switched net ahead of a NOR2 (``make clamp-check``)
+     - made; 1,208 clamp cells
 
 Cell budget and window depth
 ----------------------------

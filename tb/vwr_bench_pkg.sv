@@ -1957,43 +1957,55 @@ package vwr_bench_pkg;
     // Source 1 leaves out one tag, and port 2 waits at its entry with the queue empty. The next
     // frame of source 1 for port 2 sits behind one for port 3, and port 3 waits for a frame of
     // source 0 that is held behind the one that port 2 keeps in its full queue.
-    task run_ahead();
+    task ahead_case(int r, int s, int d, int e, int f, bit [15:0] tag);
       schedule plan = new;
-      bit [15:0] tag = 16'(stimulus.next());
       bit [15:0] left_out;
-      longint skip_from;
+      bit [PORTS-1:0] sources = (PORTS'(1) << r) | (PORTS'(1) << s);
+      bit [PORTS-1:0] targets = (PORTS'(1) << d) | (PORTS'(1) << e) | (PORTS'(1) << f);
       start_run(ALL, 4'b0000);
       feed_flat = 1'b1;
-      plan.frame(0, 0, 4, 2, 1'b0);
-      plan.frame(0, 6, 24, 3, 1'b1);
-      plan.frame(1, 0, 5, 4, 1'b0);
-      plan.frame(1, 7, 20, 3, 1'b0);
-      plan.frame(1, 29, 1, 2, 1'b1);
+      plan.frame(r, 0, 4, d, 1'b0);
+      plan.frame(r, 6, 24, e, 1'b1);
+      plan.frame(s, 0, 5, f, 1'b0);
+      plan.frame(s, 7, 20, e, 1'b0);
+      plan.frame(s, 29, 1, d, 1'b1);
       plan.build_receive();
       configure(ALL, plan, null, tag);
       left_out = tag + 16'd8;
-      stream(8'h01, plan, tag, 30);
-      stream(8'h02, plan, tag, 8);
+      stream(PORTS'(1) << r, plan, tag, 30);
+      stream(PORTS'(1) << s, plan, tag, 8);
       mark();
-      while (feed_left[1] != 0) tick();
+      while (feed_left[s] != 0) tick();
 
       // the queue still holds a cycle, so the stream goes on without a gap
-      feed_tag[1] = left_out + 16'd1;
-      feed_left[1] = 21;
-      while (model.last_tag[1] != left_out + 16'd1) tick();
-      skip_from = cycle;
-      $display("note: source 1 left out tag %0d at cycle %0d, %0d cycles into the streams", left_out, cycle, cycle - mark_cycle);
+      feed_tag[s] = left_out + 16'd1;
+      feed_left[s] = 21;
+      while (model.last_tag[s] != left_out + 16'd1) tick();
+      $display("note: source %0d left out tag %0d at cycle %0d, %0d cycles into the streams", s, left_out, cycle, cycle - mark_cycle);
       ticks(100);
       mark();
       ticks(300);
-      for (int p = 0; p < 5; p++)
-        $display("note: after the left-out tag port %0d: rx %0d tx %0d words per 1000 cycles", p, rx_rate(p), tx_rate(p));
-      for (int p = 0; p < 2; p++) if (rx_rate(p) == 0) fail($sformatf("rx port %0d took no word after the left-out tag", p));
-      for (int p = 2; p < 5; p++) if (tx_rate(p) == 0) fail($sformatf("tx port %0d moved no word after the left-out tag", p));
+      for (int p = 0; p < PORTS; p++)
+        if ((sources | targets) & (PORTS'(1) << p))
+          $display("note: after the left-out tag port %0d: rx %0d tx %0d words per 1000 cycles", p, rx_rate(p), tx_rate(p));
+      for (int p = 0; p < PORTS; p++) begin
+        if (sources[p] && rx_rate(p) == 0) fail($sformatf("rx port %0d took no word after the left-out tag", p));
+        if (targets[p] && tx_rate(p) == 0) fail($sformatf("tx port %0d moved no word after the left-out tag", p));
+      end
       settle("streams after the left-out tag", 3000);
-      check_status(8'h1C, "after the left-out tag");
-      if (model.counters[2][MISSED_FRAMES] != 1)
-        fail($sformatf("model skipped %0d entries of port 2, expected the one of the left-out tag", model.counters[2][MISSED_FRAMES]));
+      check_status(targets, "after the left-out tag");
+      if (model.counters[d][MISSED_FRAMES] != 1)
+        fail($sformatf("model skipped %0d entries of port %0d, expected the one of the left-out tag",
+                       model.counters[d][MISSED_FRAMES], d));
+    endtask
+
+    // The second case waits at port 1 for south sources, with a tag after the left-out one whose
+    // low bits are all 1, so that every bit of a kept progress tag counts.
+    task run_ahead();
+      bit [15:0] tag = 16'(stimulus.next());
+      ahead_case(0, 1, 2, 3, 4, tag);
+      tag = 16'(stimulus.next());
+      ahead_case(4, 5, 1, 6, 7, {tag[15:4], 4'h6});
     endtask
 
     // resets of one to three edges

@@ -399,6 +399,43 @@ were:
   with no marker (setup -185.5 ps, hold -14.5 ps); no layout with this
   change has been signed off yet.
 
+## Changed in the eleventh pass
+
+Six faults seen at the pins of `vwr_top` were mended together
+(`3918dce`), each with a bench test that fails on the RTL before it, and
+the messages model was extended first (`e751d69`):
+
+- A window counts every present source as heard when it takes a receive
+  table, so after power-up the north windows no longer skip the south
+  sources until each first sends to them; a skipped entry costs no refill
+  cycle. Test: the bring-up part of `test=absence`.
+- The config decoder serves its inputs round robin, so a packet waits for
+  at most seven others. Test: the fairness part of `test=config`.
+- A tile's handshake registers see the reset one edge before the registers
+  behind them, so the word offered after a reset of any length, one edge
+  included, is taken as slot 0. The tiles' `rst_n` comes from the reset
+  pins (north) or the south row's hold term without a register, with a tile
+  budget of 750 ps (`f5d9d3b`). Test: the pulses part of `test=resets`.
+- An unpack context stays in use until the last word of every frame
+  released under it has left the unpack network. Test: the second part of
+  `test=contexts`.
+- An output that grants nothing sends its destination a progress word with
+  one input's head key, and a waiting window skips an entry whose source
+  has shown a later key, so a source that leaves out a cycle no longer
+  stops the router at W = 4. Test: the second part of `test=credits`; the
+  messages model deadlocks without the words (`messages_skip_no_progress`)
+  and passes with them (`messages_skip`).
+- Each isolation clamp bit is an `AND2x2_ASAP7_75t_L` instance with the
+  tile output on its A pin, kept through synthesis, repair and the ECO
+  stage, and the UPF names that cell. `make clamp-check` (in CI, with a bad
+  input that must fail, and in `make signoff` on the final netlist) holds
+  every one of the 1,208 south tile outputs to it.
+
+The interface specification and the plan state the new rules, and ten
+further points that a reader had to guess at (`b7657f6`). Both levels need
+a new layout for these changes; its release run is `make signoff` in a
+clean clone of `5f106f4`, started at 03:09 UTC on 2026-12-24.
+
 ## Open items
 
 - Top setup: -184.1 ps at SS in `func` and `func_iso` by sign-off on the
@@ -463,6 +500,23 @@ were:
   their guides to M7.
 - No `runs/signoff.csv` row is recorded at either level, since no layout
   yet has figures meant to hold.
+- At the edge at which a power-down closes the south clamps, a south tile
+  still sees its own ready and valid as 1 for one edge, so it can take an
+  rx word that the FPGA sees refused, or send a tx word that the FPGA never
+  sees; the row is then reset and its frames closed. Found by reasoning
+  while the reset edges were derived; the RTL before the eleventh pass did
+  the same at two edges.
+- The bench's `absence` run fails with seeds 2 and 5 ("no frame of the
+  south row was closed when it went away") on the RTL before and after the
+  eleventh pass; CI runs seed 1. The bring-up part of `absence` checks
+  that every port keeps moving words under its eight-port schedule, not
+  full rate, which that schedule cannot reach (port 7 receives 52 words an
+  emulation cycle), and the cases at W = 10 cannot run, since the bench
+  runs at the built W.
+- The tiles' `rst_n` now crosses the top from the reset pins within the
+  cycle (470 ps at the pin, 750 ps at the tile pin); the plan's wire rate
+  puts the farthest tile about 45 ps beyond that, to be judged at the new
+  top's placement.
 - Every miss of the sign-off runs is a row in `signoff/pending`.
 
 ## Layout of the repository
@@ -476,7 +530,7 @@ were:
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification (`interface.rst`), plan, design review |
 | `runs/` | run table and run records |
-| `scripts/` | CI and sign-off drivers, and the project's own checks: floorplan, scan shift, four-state and isolation simulation, IR maps, flat timing |
+| `scripts/` | CI and sign-off drivers, and the project's own checks: floorplan, scan shift, four-state and isolation simulation, clamp cells, IR maps, flat timing |
 | `tests/cases/` | inputs that the project's own checks are tried on |
 
 ## Tools
@@ -491,14 +545,15 @@ Verilog and KLayout, with the ASAP7 platform under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset and isolation simulations with their bad inputs, the tile flow to global placement with its checks, the scan shift of the tile's chains and its failure on a cut chain, early sign-off of both levels, the floorplan check and its failure on a bad input |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset and isolation simulations with their bad inputs, the tile flow to global placement with its checks, the scan shift of the tile's chains and its failure on a cut chain, early sign-off of both levels, the clamp check of the synthesized top and its failure on a split clamp, the floorplan check and its failure on a bad input |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks on the final databases (`scripts/signoff.sh`) |
 | `make bench`, `make mutants` | `signoff run --only` the functional checks on the top |
-| `make model` | both Murphi models (outside CI, about 7 minutes) |
+| `make model` | both Murphi models (outside CI, about 13 minutes) |
 | `make tile-detail`, `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-eco`, `make tile-gds` | tile flow to each stage (`top-` alike) |
 | `make views` | the tile's abstract and one Liberty view for each corner, each in a session of its own |
 | `make scan-sim-tile`, `make scan-sim-top`, `make scan-sim-bad` | scan shift through every chain, and the cut chain that must fail |
 | `make xsim-reset`, `make xsim-iso` (and `-bad`) | four-state reset simulation of the RTL, isolation simulation of the top netlist |
+| `make clamp-check`, `make clamp-check-bad` | every south tile output into the A pin of its own AND2 clamp cell in a top netlist (`CLAMP_CHECK_NETLIST`), and a netlist with one clamp split into an inverter and a NOR2 that must fail |
 | `make timing-split` | the top's setup misses between spine registers from a finished sign-off run (`SPLIT_RUN`), timed as sign-off does, without derates and with ideal clocks, and with ideal clocks by unit pair |
 | `make flat-timing` | the routed top in sta with every tile copy's netlist and wires, each corner in a session |
 | `make ir-tile`, `make ir-top`, `make ir-bad` | static IR maps of every supply net from the bump landings at the workload's activity, and a single-bump feed that must fail |
