@@ -1411,6 +1411,57 @@ package vwr_bench_pkg;
       check_status(ALL, "after commits");
     endtask
 
+    // Every source leaves out the tag before the commit tag, so each window skips its only entry
+    // on the next header with no frame open, and the first frame of the commit tag has to wait
+    // for the new table, which moves the entry to the other unpack context.
+    task run_commit_after_skip();
+      schedule plan = new;
+      schedule held = new;
+      bit [15:0] tag = 16'(stimulus.next());
+      bit [15:0] change = tag + 16'd96;
+      bit [PORTS-1:0] resumed = '0;
+
+      // contexts written by the first part are kept through the reset
+      start_run(ALL, 4'b0000);
+      feed_flat = 1'b0;
+      for (int s = 0; s < PORTS; s++) begin
+        int d = (s + 3) % PORTS;
+        plan.frame(s, 0, 2, d, 1'b1);
+        plan.receive[d][0] = receive_entry(s, 0, 1'(stimulus.below(2)));
+      end
+      configure(ALL, plan, null, tag);
+      stream(ALL, plan, tag, int'(change - tag) - 1);
+      while (model.last_tag[0] != tag + 16'd1) tick();
+
+      held.copy(plan);
+      for (int t = 0; t < PORTS; t++) begin
+        plan.receive[t][0][9] = !plan.receive[t][0][9];
+        push_shadows(t, plan, held);
+        push_write(t, t, ADDR_COMMIT, {15'd0, 1'b1, change});
+        push_read(t, t, ADDR_COMMIT);
+      end
+      wait_reads(ALL, "receive tables for the commit after a skip");
+      for (int p = 0; p < PORTS; p++)
+        if (feed_left[p] == 0) fail($sformatf("port %0d ended its stream before the commit landed", p));
+
+      // the queues still hold a cycle, so the streams go on without a gap
+      while (resumed != ALL) begin
+        tick();
+        for (int p = 0; p < PORTS; p++)
+          if (!resumed[p] && feed_left[p] == 0) begin
+            feed_tag[p] = change;
+            feed_left[p] = 3;
+            resumed[p] = 1'b1;
+          end
+      end
+      settle("commit after a skipped entry", 4000);
+      check_skips(ALL, "after the commit after a skip");
+      for (int t = 0; t < PORTS; t++)
+        if (model.counters[t][MISSED_FRAMES] != 1)
+          fail($sformatf("model skipped %0d entries of port %0d, expected the one of the left-out tag",
+                         model.counters[t][MISSED_FRAMES], t));
+    endtask
+
     task run_contention();
       schedule plan = new;
       schedule quiet_plan = new;
@@ -2395,7 +2446,10 @@ package vwr_bench_pkg;
           run_resets();
           run_pulses();
         end
-        "commit": run_commit();
+        "commit": begin
+          run_commit();
+          run_commit_after_skip();
+        end
         "contention": run_contention();
         "credits": begin
           run_credits();
