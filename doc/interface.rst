@@ -644,8 +644,10 @@ After the last entry, T rises by one (modulo 65536) and e returns to 0.
 Frames of successive entries are released back to back when each header is at
 the head of its queue by the cycle after the last word of the frame before it.
 At an entry, the window takes one cycle to skip it when its source is absent,
-and two cycles to skip it on a head key or a kept progress word or to start
-discarding a passed frame.
+and two cycles, from the first cycle in which it compares the entry's head or
+kept progress word, to skip it on a head key or a progress word or to start
+discarding a passed frame. While it scans the other queues, that comparison
+waits until the scan's current step ends.
 
 After reset the window is not synchronized. It walks the entries in the same
 way with three differences. A head header whose slot equals the entry's slot
