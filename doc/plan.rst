@@ -301,8 +301,11 @@ crossbar-side clamps of spine column k follow ``isolation[k]`` and the PHY-side
 clamps ``phy_isolation[k]``, and both give 0 while the copy holds 1. A tile
 output therefore enters only the gate that isolation closes, and no other
 always-on cell reads a switched net. Synthesis keeps the cells as the RTL
-instantiates them, and the power grid stage marks them do not touch, so that
-no later repair or ECO resizes or replaces them. The inputs of the south tiles
+instantiates them. The tile outputs are kept nets from the floorplan on, so
+no repair buffers, clones or moves a clamp's A pin, and sizing may only
+change a clamp to another AND2 drive or threshold, which the UPF lists. The
+cells are not marked do not touch, because the resizer then cannot buffer
+their isolation nets and stops in placement. The inputs of the south tiles
 come from the always-on domain and need no clamp. No tool on the build machine
 reads the whole file. OpenROAD's UPF reader takes only a subset (it stops at
 ``upf_version``), and the sign-off tool does not judge power intent, so the

@@ -39,7 +39,8 @@ add_power_state SS_SOUTH -state ON {-supply_expr {power == `{FULL_ON, 0.7} && gr
 add_power_state SS_SOUTH -state OFF {-supply_expr {power == `{OFF} && ground == `{FULL_ON, 0.0}}}
 
 # isolation at the parent
-# Each clamp is an AND2x2_ASAP7_75t_L cell of an iso_clamp instance, placed in
+# Each clamp is an AND2 cell of an iso_clamp instance (AND2x2_ASAP7_75t_L as
+# synthesized, which repair may size within the AND2 cells listed), placed in
 # the always-on domain, with the tile output on A and the inverse of its
 # column's isolation register on B: isolation for the crossbar side,
 # phy_isolation for the PHY side. Both clamp to 0 while their register holds 1.
@@ -51,14 +52,16 @@ foreach tile {u_tile_4 u_tile_5 u_tile_6 u_tile_7} column {0 1 2 3} {
     -isolation_supply SS_AON -clamp_value 0 -location parent \
     -isolation_signal isolation[$column] -isolation_sense high
   use_interface_cell iso_link_$column -strategy iso_link_$column -domain PD_SOUTH \
-    -lib_cells {AND2x2_ASAP7_75t_L}
+    -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L \
+      AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 
   set_isolation iso_phy_$column -domain PD_SOUTH \
     -elements [list $tile/phy_tx_data $tile/phy_tx_valid $tile/phy_rx_ready] \
     -isolation_supply SS_AON -clamp_value 0 -location parent \
     -isolation_signal phy_isolation[$column] -isolation_sense high
   use_interface_cell iso_phy_$column -strategy iso_phy_$column -domain PD_SOUTH \
-    -lib_cells {AND2x2_ASAP7_75t_L}
+    -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L \
+      AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 }
 
 # The south tiles' inputs come from the always-on domain and need no clamp.

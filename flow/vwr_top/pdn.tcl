@@ -21,9 +21,11 @@ foreach name [concat $north_tiles $south_tiles] {
 }
 
 # clamp cells
-# Each south tile output's one load, its AND2 clamp, is marked do not touch,
-# so that no repair or ECO resizes, swaps or removes it. The mark comes only
-# now, since global_connect skips the supply pins of marked cells.
+# Each south tile output's one load must be the A pin of its AND2 clamp on
+# VDD. The clamps are not marked do not touch: the resizer cannot buffer a
+# net that reaches a marked cell's input and stops on the clamps' isolation
+# nets. Their inputs from the tiles are kept nets (floorplan), so no repair
+# moves or clones them, and sizing keeps them AND2 cells.
 set clamps 0
 foreach name $south_tiles {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -41,12 +43,11 @@ foreach name $south_tiles {
       if {[[$inst findITerm VDD] getNet] ne [$block findNet VDD]} {
         error "clamp [$inst getName] is not on VDD"
       }
-      $inst setDoNotTouch 1
       incr clamps
     }
   }
 }
-puts "$clamps clamp cells kept from repair"
+puts "$clamps clamp cells on the south tile outputs"
 
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "scripts", "scan_sim"))
 import netlist  # noqa: E402
 
 SOUTH_TILES = {f"u_tile_{port}": port - 4 for port in range(4, 8)}
-CLAMP_CELL = re.compile(r"^AND2x2_ASAP7_75t_L$")
+CLAMP_CELL = re.compile(r"^AND2x(2|4|6)_ASAP7_75t_(L|SL)$")
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
