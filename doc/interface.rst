@@ -713,12 +713,10 @@ while isolation is 1. While ``scan_mode`` is 1, both copies load
 south tiles' scan chains pass their clamps; the south row must then be
 powered.
 
-The south row is held in reset from the first edge that samples ``rst_n`` or
-``pwr_south_rst_n`` low, which the hold also reads ahead of their registers,
-and for as long as those registers or isolation ask for it, so its reset ends
-only after the clamps have opened, whatever the order of the two inputs. The
-south row is absent while it is held in reset. ``xbar_in_absent`` bits 4 to 7
-are 1 then, and bits 0 to 3 are
+The south row is held in reset while ``rst_n``, ``pwr_south_rst_n`` or
+isolation asks for it, so its reset ends only after the clamps have opened,
+whatever the order of the two inputs. The south row is absent while it is held
+in reset. ``xbar_in_absent`` bits 4 to 7 are 1 then, and bits 0 to 3 are
 always 0. Each spine column has its own register of the absent flag, which
 its tiles, input FIFOs, credit counters and grant copy read. The crossbar input FIFOs of ports 4 to 7, and the credit counters of
 outputs 4 to 7, are reset with the south row.
@@ -766,53 +764,46 @@ it covers, clears framing, credits, counters and tables, and leaves the
 contexts and data registers unchanged. The window of a tile that leaves reset
 is not synchronized.
 
-The ``rst_n`` port of a tile runs one register ahead of the reset of the rest
-of its port. Tiles 0 to 3 take ``rst_n`` itself, and tiles 4 to 7 take the
-hold of the south row (section Switched domain). A tile clears
-``phy_rx_ready``, ``phy_tx_valid``, ``xbar_out_valid`` and ``xbar_out_cfg`` at
-every edge from the first that samples its ``rst_n`` low to the first that
-samples it high again. Its other registers, and the crossbar state of its
-port, clear at the same edges except the first, and ``xbar_in_credit_valid``
-is 0 in the cycles that end at those edges. No word therefore moves at an edge
-at which the register that takes it is cleared. A word that moved at an
-earlier edge and has not yet left the router is lost with the queue that
-holds it.
+Every tile takes its reset from the input registers of the power controller,
+so each reset reaches all eight tiles at the same edge. In a tile,
+``phy_rx_ready``, ``phy_tx_valid``, ``xbar_out_valid`` and
+``xbar_in_credit_valid`` are 0 from the first clock edge that samples its
+``rst_n`` low until the end of the first cycle after ``rst_n`` returns high.
+A word that moves at rx at the first of those edges is kept in the rx
+register and taken as slot 0 of a new cycle once the reset ends, unless the
+next edge samples ``rst_n`` low as well, which discards it.
 
 At the top level, edge a is the first rising edge of ``clk`` at which the reset
 input is sampled active and edge b the last. For a power cycle of the south
 row, edge a is the first edge that samples ``pwr_south_iso`` high and edge b
-the last edge that samples the later of the two released inputs active. A port
-refuses transfers, with ``phyN_rx_ready`` and ``phyN_tx_valid`` at 0, at the
-edges that the table gives. A word offered in the first cycle after edge b is
-taken at the edge in the last column and counts as slot 0 of a new cycle.
+the last edge that samples the later of the two released inputs active.
+Every port that the reset covers refuses transfers, with ``phyN_rx_ready`` and
+``phyN_tx_valid`` at 0, at edges a + 2 to b + 3. A word that moves at edge a,
+or at edge a + 1 while the reset input is still sampled active there, is
+discarded. A word offered in the first cycle after edge b counts as slot 0 of
+a new cycle and is taken at the edge that the table gives.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - ports
-     - transfers refused at edges
      - first word taken at edge
-   * - ``rst_n``
-     - 0 to 3
-     - a + 1 to b + 2
-     - b + 3
-   * - ``rst_n``
-     - 4 to 7
-     - a + 1 to b + 4
-     - b + 5
-   * - ``pwr_south_rst_n`` alone
-     - 4 to 7
-     - a + 1 to b + 3
+   * - ``rst_n``, one edge (a = b)
+     - all
+     - b + 1
+   * - ``rst_n``, two edges or more
+     - all
      - b + 4
-   * - power cycle, ``pwr_south_rst_n`` released last
+   * - ``pwr_south_rst_n`` alone, one edge
      - 4 to 7
-     - a + 2 to b + 3
+     - b + 1
+   * - ``pwr_south_rst_n`` alone, two edges or more
+     - 4 to 7
      - b + 4
-   * - power cycle, ``pwr_south_iso`` released last
+   * - power cycle, either input released last
      - 4 to 7
-     - a + 2 to b + 4
-     - b + 5
+     - b + 4
 
 Latency
 -------

@@ -96,13 +96,13 @@ uncertainty.
 
 Every reset is synchronous and active low, because no ASAP7 scan flop has an
 asynchronous reset. ``rst_n`` is registered once in ``u_power`` and drives the
-spine. The north tiles take the pin itself, and the south tiles the south
-row's hold term, which reads both reset pins and the registers behind them.
-Each tile clears its handshake registers from its ``rst_n`` and everything
-else from its own register of it one edge later, so that no port takes a word
-at an edge that clears the register behind it. The south row's reset is held
-while ``rst_n``, ``pwr_south_rst_n`` or isolation asks for it. Only control
-state is reset.
+spine and the north tiles. The south tiles take the south row's hold terms
+from the same input registers, so every tile sees a reset at the same edge.
+Each tile registers its ``rst_n`` once more. The tile's rx register keeps a
+word that moved at the first edge of the tile's reset and hands it on as slot
+0 once the reset ends, unless the reset lasts a second edge. The south row's
+reset is held while ``rst_n``, ``pwr_south_rst_n`` or isolation asks for it.
+Only control state is reset.
 
 Data flow and pipeline
 ----------------------
@@ -256,8 +256,8 @@ The spine between the rows holds the crossbar. Column k of the spine holds the
 input FIFO, output stage, credit counters and isolation copy of ports k and
 k + 4. Its west end holds the clock mux. The config decoder, the reset
 register and the power controller sit in the middle of the spine, between
-columns 1 and 2, so that the configuration bus and the registered resets
-travel at most half the spine. Channels between tiles and at the die edges
+columns 1 and 2, so that the configuration bus and the resets travel at most
+half the spine. Channels between tiles and at the die edges
 are 12 um or less. The top is 744.012 by 280.800 um, with tiles
 of 171.18 by 85.59 um at a pitch of 183.168 um, channels of 11.988 um between
 tiles, 11.664 um at the west and east edges and 11.88 um at the north and
@@ -357,14 +357,10 @@ less the delay.
      - out
      - 350
      - 563
-   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
      - in
      - 500
      - 413
-   * - ``rst_n``
-     - in
-     - 750
-     - 163
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 700
@@ -431,22 +427,16 @@ Returned credit
    563 ps, in which the release decision is taken.
 
 Configuration bus and reset
-   The config decoder sits in the middle of the spine, up to 370 um from the middle of the farthest tile.
+   The config decoder and the registers that time ``rst_n`` sit in the
+   middle of the spine, up to 370 um from the middle of the farthest tile.
    Clock to Q (50 ps), the wire (185 ps), a branch buffer for the eight
    tiles (25 ps) and the allowance (30 ps) make 290 ps. The budget stays at
    500 ps, which leaves the top room for its repeaters.
    The tile keeps 413 ps for the address decode and for spreading
-   ``cfg_wdata`` over the tile. The tile's ``rst_n`` comes from the top's
-   reset pins without a register, and the top's port already uses 470 ps of
-   the period. Inside the tile the pin reaches only the reset register and the
-   four handshake registers, through a gate, the buffers that spread it over
-   the tile and a reset mux. The first placement of the tile needed about
-   105 ps for that path and 27 ps of setup, with the capturing register
-   clocked up to 45 ps ahead of the tile's mean, so the tile keeps 163 ps
-   with the allowance. The top gets 280 ps from its pin, at 470 ps, to the
-   tile pins, which lie up to about 650 um from the west edge. At the wire
-   rate above that is about 45 ps short, so the path is judged at the top's
-   placement.
+   ``cfg_wdata`` and the reset over the tile. The top must time ``rst_n``
+   from a register of its own before it reaches the tiles, because its port
+   already uses 470 ps of the period: the north tiles take that register,
+   and the south tiles a gate of it with the south row's input registers.
 
 Shift mode
    The top gives its scan ports 40% of the 10 ns shift period at its own
@@ -544,13 +534,9 @@ ways:
      - clamp (south row), credit counters of the tile's spine column
      - 350
      - time from the tile pin to the top's register
-   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - config decoder in the middle of the spine
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+     - config decoder and reset registers in the middle of the spine
      - 500
-     - latest arrival at the tile pin
-   * - ``rst_n``
-     - reset pins at the west edge, the south row's hold term in ``u_power``
-     - 750
      - latest arrival at the tile pin
    * - ``cfg_rvalid``, ``cfg_rdata``
      - read select in the config decoder
@@ -727,13 +713,15 @@ a review finding or a failing test, named in its commit.
      - the fairness part of ``test=config``: a low port's back-to-back
        writes held a higher port's read and its frames
      - made; bench 12 of 12
-   * - a tile's ``rst_n`` comes from the reset pins, or the south row's hold
-       term, one register ahead of the rest of its reset; the handshake
-       registers clear from the first edge that samples it low, the rx
-       register and the logic behind it one edge later
+   * - the tile's rx register keeps a word that moved at the first edge of
+       the tile's reset and hands it on as slot 0 after the reset, unless the
+       reset lasts a second edge; the south tiles take their reset from the
+       input registers through a gate, as early as the north tiles
      - the pulses part of ``test=resets``: the word offered after a one-edge
-       reset moved at the edge that cleared the rx register and was lost
-     - made; bench 12 of 12; tile budget for ``rst_n`` 750 ps
+       reset moved at the edge that cleared the rx register and was lost.
+       Taking the reset pins to the tiles without a register instead missed
+       setup by 242.5 ps at the top's placement (``abc29ee``)
+     - made; bench 12 of 12
    * - an unpack context is in use until the last word of every frame
        released under it has left the unpack network
      - the second part of ``test=contexts``: a write taken after the commit

@@ -3,7 +3,6 @@ module ingress_queue
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         ready_rst_n,
   input  logic         scan_en,
   input  logic [127:0] rx_data,
   input  logic         rx_valid,
@@ -240,21 +239,14 @@ module ingress_queue
       write_pointer <= 4'b0001;
       read_pointer <= 4'b0001;
       count <= 3'd0;
+      rx_ready <= 1'b0;
     end else begin
       if (write)
         write_pointer <= {write_pointer[2:0], write_pointer[3]};
       read_pointer <= next_read_pointer;
       count <= count + {2'b00, write} - {2'b00, read};
-    end
-  end
-
-  // ready clears one edge ahead of the queue and the rx register, and through
-  // their last reset edge
-  always_ff @(posedge clk) begin
-    if (!ready_rst_n)
-      rx_ready <= 1'b0;
-    else
       rx_ready <= (committed <= 3'd3);
+    end
   end
 
 endmodule

@@ -71,14 +71,17 @@ module power_control (
     assign south_absent[k] = absent_copy;
   end
 
-  // The hold looks at the column copies rather than the request, so the south
-  // reset is released one cycle after every clamp has opened. It also looks
-  // at both reset pins, so that a reset of one edge reaches the south tiles'
-  // ready and valid registers at that edge.
-  assign south_hold = !rst_n || !pwr_south_rst_n || !global_rst_n || !south_request_n
-                      || (isolation != 4'b0000) || (phy_isolation != 4'b0000);
+  // the hold looks at the column copies rather than the request, so the south
+  // reset is released one cycle after every clamp has opened
+  assign south_hold = !global_rst_n || !south_request_n || (isolation != 4'b0000)
+                      || (phy_isolation != 4'b0000);
 
-  assign south_tile_rst_n = !south_hold;
+  // The south tiles see a reset at the same edge as the north tiles, from the
+  // input registers. They read the isolation request rather than its copies,
+  // which a global reset sets for a cycle, so that a reset of one edge is one
+  // edge long at the tiles too; their own reset register still ends their
+  // reset after the clamps have opened.
+  assign south_tile_rst_n = global_rst_n && south_request_n && !isolation_request;
 
   always_ff @(posedge clk) begin
     south_rst_n <= !south_hold;

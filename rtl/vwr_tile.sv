@@ -36,10 +36,8 @@ module vwr_tile (
     reset_q <= rst_n;
   end
 
-  // The handshake registers at the tile edge clear from the first edge that
-  // samples rst_n low to the first that samples it high again, the rx register
-  // and the logic behind them from one edge later. No word then moves into a
-  // register at an edge that clears it.
+  // The handshake registers and the ingress also see the pin, so ready, valid
+  // and credits are already 0 in the first cycle after rst_n is sampled low.
   assign port_rst_n = rst_n & reset_q;
 
   // scan chains are stitched by the flow
@@ -116,18 +114,32 @@ module vwr_tile (
   assign unused_shadow = ^{slot_shadow[383:11], receive_shadow};
 
   // rx register at the pins
+  // Ready falls only at the first edge that samples rst_n low, so a word can
+  // still move at that edge. It is held through the reset and taken as slot 0
+  // after it, unless the next edge samples rst_n low as well, which shows that
+  // the word was offered while the reset pin was active.
   logic [127:0] rx_data_q;
   logic         rx_valid_q;
+  logic         rx_held_q;
 
   always_ff @(posedge clk) begin
-    rx_data_q <= phy_rx_data;
+    if (phy_rx_ready)
+      rx_data_q <= phy_rx_data;
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_q)
+    if (!rst_n && !reset_q) begin
       rx_valid_q <= 1'b0;
-    else
-      rx_valid_q <= phy_rx_valid & phy_rx_ready;
+      rx_held_q <= 1'b0;
+    end else if (phy_rx_ready) begin
+      rx_valid_q <= phy_rx_valid;
+      rx_held_q <= !port_rst_n;
+    end else if (port_rst_n) begin
+      rx_valid_q <= 1'b0;
+      rx_held_q <= 1'b0;
+    end else begin
+      rx_valid_q <= rx_valid_q & rx_held_q;
+    end
   end
 
   // ingress
@@ -139,8 +151,7 @@ module vwr_tile (
 
   ingress_queue u_ingress (
     .clk(clk),
-    .rst_n(reset_q),
-    .ready_rst_n(port_rst_n),
+    .rst_n(port_rst_n),
     .scan_en(scan_en),
     .rx_data(rx_data_q),
     .rx_valid(rx_valid_q),
@@ -305,8 +316,8 @@ module vwr_tile (
   // credit return
   // The credit leaves the tile in the cycle of the release and the crossbar's
   // counter registers it, so the allocator sees it in the next cycle with no
-  // register on the tile side. reset_q masks it at the edges at which the
-  // crossbar clears the counters of this output.
+  // register on the tile side. reset_q is 0 from the first edge that samples
+  // rst_n low, ahead of the window's own reset.
   assign xbar_in_credit_valid = credit_valid & reset_q;
   assign xbar_in_credit_src = credit_source;
 

@@ -164,15 +164,14 @@ module vwr_top
     assign column_absent[k] = {{SOUTH{south_absent[k]}}, {SOUTH{1'b0}}};
   end
 
-  // Each tile's rst_n runs one register ahead of the crossbar reset of its
-  // port, so the tile closes its handshakes one edge before that state and
-  // its own logic are cleared.
+  // The south tiles take the south row's hold ahead of its register, so that
+  // a reset reaches their rx registers at the same edge as the north tiles'.
   assign port_rst_n = {{SOUTH{south_rst_n}}, {SOUTH{global_rst_n}}};
 
   // north row
   vwr_tile u_tile_0 (
     .clk                  (clock),
-    .rst_n                (rst_n),
+    .rst_n                (global_rst_n),
     .phy_rx_data          (phy0_rx_data),
     .phy_rx_valid         (phy0_rx_valid),
     .phy_rx_ready         (phy0_rx_ready),
@@ -202,7 +201,7 @@ module vwr_top
 
   vwr_tile u_tile_1 (
     .clk                  (clock),
-    .rst_n                (rst_n),
+    .rst_n                (global_rst_n),
     .phy_rx_data          (phy1_rx_data),
     .phy_rx_valid         (phy1_rx_valid),
     .phy_rx_ready         (phy1_rx_ready),
@@ -232,7 +231,7 @@ module vwr_top
 
   vwr_tile u_tile_2 (
     .clk                  (clock),
-    .rst_n                (rst_n),
+    .rst_n                (global_rst_n),
     .phy_rx_data          (phy2_rx_data),
     .phy_rx_valid         (phy2_rx_valid),
     .phy_rx_ready         (phy2_rx_ready),
@@ -262,7 +261,7 @@ module vwr_top
 
   vwr_tile u_tile_3 (
     .clk                  (clock),
-    .rst_n                (rst_n),
+    .rst_n                (global_rst_n),
     .phy_rx_data          (phy3_rx_data),
     .phy_rx_valid         (phy3_rx_valid),
     .phy_rx_ready         (phy3_rx_ready),

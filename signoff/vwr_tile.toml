@@ -70,11 +70,6 @@ modes = ["func"]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
-name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.750]

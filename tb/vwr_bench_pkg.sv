@@ -22,11 +22,11 @@ package vwr_bench_pkg;
     int first_north;
     int first_south;
   } reset_edges_t;
-  localparam reset_edges_t GLOBAL_RESET_EDGES = '{0, 1, 3, 3, 5};
-  localparam reset_edges_t SOUTH_RESET_EDGES = '{0, 0, 2, 0, 4};
+  localparam reset_edges_t GLOBAL_RESET_EDGES = '{1, 2, 2, 4, 4};
+  localparam reset_edges_t SOUTH_RESET_EDGES = '{1, 0, 2, 0, 4};
   // edge a of pwr_south_iso at power-down, edge b of the later power input at power-up
   localparam reset_edges_t POWER_RESET_LAST_EDGES = '{1, 0, 2, 0, 4};
-  localparam reset_edges_t POWER_ISOLATION_LAST_EDGES = '{1, 0, 3, 0, 5};
+  localparam reset_edges_t POWER_ISOLATION_LAST_EDGES = '{1, 0, 2, 0, 4};
 
   typedef struct {
     word_t word;

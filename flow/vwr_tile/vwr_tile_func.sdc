@@ -46,20 +46,13 @@ set credit_outputs [get_ports {xbar_in_credit_valid xbar_in_credit_src[*]}]
 set_output_delay {*}$outside -max 350 $credit_outputs
 set_output_delay {*}$outside -min 0 $credit_outputs
 
-# configuration bus
-set config_inputs [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+# configuration bus and reset
+set config_inputs [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
 set config_outputs [get_ports {cfg_rvalid cfg_rdata[*]}]
 set_input_delay {*}$outside -max 500 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 set_output_delay {*}$outside -max 700 $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
-
-# reset
-# The pin comes from the top's reset input without a register, so that the
-# handshake registers refuse transfers one edge before the rest of the tile
-# is cleared. It reaches only those registers and the tile's reset register.
-set_input_delay {*}$outside -max 750 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan chain ends
 set_input_delay {*}$outside -max 250 [get_ports {scan_in[*]}]

@@ -32,9 +32,7 @@ set_input_delay {*}$outside -min 0 $phy_inputs
 set_output_delay {*}$outside -max 612 $phy_outputs
 set_output_delay {*}$outside -min 0 $phy_outputs
 
-# reset and power requests
-# Both reset pins also reach the tiles' handshake registers without a register
-# on the way, so their paths cross the spine within the cycle.
+# reset and power requests, registered in the power controller
 set control_inputs [get_ports {rst_n pwr_south_iso pwr_south_rst_n}]
 set_input_delay {*}$outside -max 470 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs

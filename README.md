@@ -16,7 +16,10 @@ clamps.
 ## Targets and results
 
 Nothing is signed off. The figures come from the runs named in the last
-column:
+column. The layout and sign-off figures of the tenth pass belong to the RTL
+before the eleventh pass's mends (section Changed in the eleventh pass);
+both levels are being laid out again from `5f106f4`, and the figures of that
+run that exist are named as the eleventh pass's release run.
 
 - **Tenth pass, release run, tile**: `make signoff` in a clean clone of
   `10a867d` with an empty build folder: the tile from synthesis to GDS,
@@ -75,11 +78,13 @@ column:
   (`runs/tile_second_pass.rst`), the last run of that kind.
 - **Eighth pass, function**: `make bench` and `make mutants` on commit
   `442f865`, with the order key copies (`runs/eighth_pass.rst`).
-- **CI**: `.ci/run` on clean clones of commits `4ed477e` and `1051350` (13 of 13 steps
-  passed in each; later commits change records and pending rows only), which runs the top's bench, coverage and
-  mutants through `signoff`, the four-state and isolation simulations with
-  their bad inputs, the tile's flow to global placement with its checks,
-  and the early sign-off of both levels.
+- **Eleventh pass, CI**: `.ci/run` on clean clones of commits `f5d9d3b`
+  and `e816c80` (15 of 15 steps passed in each), which runs the top's
+  bench, coverage and mutants through `signoff`, the four-state and
+  isolation simulations and the clamp check with their bad inputs, the
+  tile's flow to global placement with its checks, and the early sign-off
+  of both levels. Figures of the bench, coverage and mutants below come
+  from the run on `e816c80`.
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, with ideal clocks before the tree and propagated clocks after
@@ -88,11 +93,11 @@ it.
 | target | specification | measured | run |
 |---|---|---|---|
 | link rate, every port, both directions | 1000 permille | 1000 | function, `test=workload` |
-| latency port to port, no contention | at most 24 cycles | 19, idle and at full rate (18 before the key copies) | eighth pass, `make bench`, `test=latency` |
-| bench runs | all pass, under 40 s | 16 of 16 items pass (12 runs, about 17 s of simulation) | eighth pass, `make bench` |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, each shown to change no output the bench can see (`tb/README.rst`) | eighth pass, `make mutants` |
+| latency port to port, no contention | at most 24 cycles | 19, idle, at full rate and from bring-up | eleventh pass, CI, `test=latency` and `test=absence` |
+| bench runs | all pass, under 40 s | 16 of 16 items pass (12 runs, six of them with a second part, 24.0 s of simulation) | eleventh pass, CI |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, each shown to change no output the specification fixes (`tb/README.rst`); survivor 25 of `f5d9d3b`'s run now has a test | eleventh pass, CI |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (93.3%, 95%); survivors 12, 26, 91 (`tb/README.rst`) | ninth pass, tile sign-off |
-| coverage | 90% of lines and branches | 98.6% of lines, 97.7% of branches | eighth pass, `make mutants` |
+| coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | eleventh pass, CI |
 | tile setup at placement | within 47 ps of 941 ps | -2.0 ps, hold +1.5 ps | tenth pass, release run |
 | tile after the clock tree | setup and hold met | setup -0.4 ps, hold +4.9 ps | tenth pass, release run |
 | tile global route | no overflow | 0 overflow, setup -2.5 ps (TNS -2.5 ps), hold +3.9 ps, 580.8 mm of wire | tenth pass, release run |
@@ -411,11 +416,14 @@ the messages model was extended first (`e751d69`):
   cycle. Test: the bring-up part of `test=absence`.
 - The config decoder serves its inputs round robin, so a packet waits for
   at most seven others. Test: the fairness part of `test=config`.
-- A tile's handshake registers see the reset one edge before the registers
-  behind them, so the word offered after a reset of any length, one edge
-  included, is taken as slot 0. The tiles' `rst_n` comes from the reset
-  pins (north) or the south row's hold term without a register, with a tile
-  budget of 750 ps (`f5d9d3b`). Test: the pulses part of `test=resets`.
+- A word that moves at rx at the first edge of a tile's reset is kept in
+  the rx register and taken as slot 0 after the reset, unless the reset
+  lasts a second edge, and the south tiles take their reset from the input
+  registers as early as the north tiles, so the word offered after a reset
+  of one edge is no longer lost. Test: the pulses part of `test=resets`.
+  The first form of this mend took the reset pins to the tiles without a
+  register (`3918dce`); it missed setup by 242.5 ps at the top's placement
+  in the release run of `abc29ee` and was replaced.
 - An unpack context stays in use until the last word of every frame
   released under it has left the unpack network. Test: the second part of
   `test=contexts`.
@@ -426,10 +434,12 @@ the messages model was extended first (`e751d69`):
   messages model deadlocks without the words (`messages_skip_no_progress`)
   and passes with them (`messages_skip`).
 - Each isolation clamp bit is an `AND2x2_ASAP7_75t_L` instance with the
-  tile output on its A pin, kept through synthesis, repair and the ECO
-  stage, and the UPF names that cell. `make clamp-check` (in CI, with a bad
-  input that must fail, and in `make signoff` on the final netlist) holds
-  every one of the 1,208 south tile outputs to it.
+  tile output on its A pin, kept by synthesis; layout may size it only
+  within the AND2 cells that the UPF names, since the tile outputs are kept
+  nets (`3918dce`, and `abc29ee` without the do-not-touch mark that stopped
+  the top's placement). `make clamp-check` (in CI, with a bad input that
+  must fail, and in `make signoff` on the final netlist) holds every one of
+  the 1,208 south tile outputs to it.
 
 The interface specification and the plan state the new rules, and ten
 further points that a reader had to guess at (`b7657f6`). Both levels need
@@ -513,10 +523,6 @@ clean clone of `5f106f4`, started at 03:09 UTC on 2026-12-24.
   full rate, which that schedule cannot reach (port 7 receives 52 words an
   emulation cycle), and the cases at W = 10 cannot run, since the bench
   runs at the built W.
-- The tiles' `rst_n` now crosses the top from the reset pins within the
-  cycle (470 ps at the pin, 750 ps at the tile pin); the plan's wire rate
-  puts the farthest tile about 45 ps beyond that, to be judged at the new
-  top's placement.
 - Every miss of the sign-off runs is a row in `signoff/pending`.
 
 ## Layout of the repository
