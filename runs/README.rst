@@ -393,3 +393,25 @@ single runs are in this folder.
      -
      -
      - ``tenth_pass.rst``
+   * - eleventh pass, release run of ``5f106f4`` (``make signoff``, clean clone), sign-off from ``abc29ee``
+     - tile
+     - GDS, sign-off (SIGNOFF FAIL, 21 passed; ir and electrical failed)
+     - -12.8 (sign-off, SS); output -24.6
+     - -123.6 (sign-off, ``func``)
+     - +1.2 (sign-off)
+     - 0; 589.7 mm of wire
+     - 4 markers after the router's passes, none after the ECO stage's route
+     - 40,225 synthesized, 48,760 after the ECO stage
+     - 8,633.4 (cells)
+     - ``eleventh_pass.rst``
+   * - eleventh pass, release run of ``abc29ee``
+     - top
+     - clock tree (stopped in global route)
+     - -365.7 (``rst_n`` to the tiles)
+     - -245,557
+     - -11.3
+     -
+     -
+     - 58,991 at placement
+     -
+     - ``eleventh_pass.rst``

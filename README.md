@@ -78,6 +78,10 @@ run that exist are named as the eleventh pass's release run.
   (`runs/tile_second_pass.rst`), the last run of that kind.
 - **Eighth pass, function**: `make bench` and `make mutants` on commit
   `442f865`, with the order key copies (`runs/eighth_pass.rst`).
+- **Eleventh pass, release runs**: `make signoff` in clean clones of
+  `5f106f4` and, over the same folder, `abc29ee`: the tile to GDS and its
+  sign-off, the top to its clock tree (`runs/eleventh_pass.rst`). Their
+  tile predates the reset mend of `132f824`.
 - **Eleventh pass, CI**: `.ci/run` on clean clones of commits `f5d9d3b`
   and `e816c80` (15 of 15 steps passed in each), which runs the top's
   bench, coverage and mutants through `signoff`, the four-state and
@@ -442,9 +446,20 @@ the messages model was extended first (`e751d69`):
   the 1,208 south tile outputs to it.
 
 The interface specification and the plan state the new rules, and ten
-further points that a reader had to guess at (`b7657f6`). Both levels need
-a new layout for these changes; its release run is `make signoff` in a
-clean clone of `5f106f4`, started at 03:09 UTC on 2026-12-24.
+further points that a reader had to guess at (`b7657f6`).
+
+Both levels need a new layout for these changes, and none is signed off
+yet (`runs/eleventh_pass.rst`). `make signoff` in a clean clone of `5f106f4`
+built the tile to GDS and stopped in the top's placement, where the clamps'
+do-not-touch mark kept the resizer from buffering their isolation nets; from
+`abc29ee` the same command ran the tile's sign-off (SIGNOFF FAIL, 21 checks
+passed: setup -12.8 ps from `phy_tx_ready` into the tx registers and output
+setup -24.6 ps on `xbar_in_credit_valid`, ir 0.385% on VDD and 9 pins at
+0.3257 ns against the 0.32 ns slew limit, each now a pending row) and
+placed the top, whose worst paths (-242.5 ps) were the reset pins taken to
+the tiles without a register. The reset mend was then done again without
+them (`132f824`), so the release run of that commit, started at 05:38 UTC
+on 2026-12-24 in a clean clone, builds both levels anew.
 
 ## Open items
 
