@@ -538,6 +538,12 @@ on 2026-12-24 in a clean clone, builds both levels anew.
   full rate, which that schedule cannot reach (port 7 receives 52 words an
   emulation cycle), and the cases at W = 10 cannot run, since the bench
   runs at the built W.
+- Tile of the eleventh pass's first release run: setup -12.8 ps from
+  `phy_tx_ready` into the tx data registers. Those registers hang behind the
+  tx output's clock gates (`u_tx.g_output[*]`), whose trees are two buffer
+  levels deep, so they are clocked about 77 ps ahead of the tile's mean at
+  SS; the branch behind those gates needs balancing to the mean, or a delay
+  of its own, in the tile's clock tree stage. Not yet changed.
 - Every miss of the sign-off runs is a row in `signoff/pending`.
 
 ## Layout of the repository
