@@ -82,13 +82,14 @@ run that exist are named as the eleventh pass's release run.
   `5f106f4` and, over the same folder, `abc29ee`: the tile to GDS and its
   sign-off, the top to its clock tree (`runs/eleventh_pass.rst`). Their
   tile predates the reset mend of `132f824`.
-- **Eleventh pass, CI**: `.ci/run` on clean clones of commits `f5d9d3b`
-  and `e816c80` (15 of 15 steps passed in each), which runs the top's
+- **Eleventh pass, CI**: `.ci/run` on clean clones of commits `f5d9d3b`,
+  `e816c80`, `abc29ee` and `132f824` (15 of 15 steps passed in each; later
+  commits change records only), which runs the top's
   bench, coverage and mutants through `signoff`, the four-state and
   isolation simulations and the clamp check with their bad inputs, the
   tile's flow to global placement with its checks, and the early sign-off
   of both levels. Figures of the bench, coverage and mutants below come
-  from the run on `e816c80`.
+  from the run on `e816c80`; the run on `132f824` gave the same survivors.
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup
 uncertainty, with ideal clocks before the tree and propagated clocks after
