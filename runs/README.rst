@@ -415,3 +415,14 @@ single runs are in this folder.
      - 58,991 at placement
      -
      - ``eleventh_pass.rst``
+   * - eleventh pass, release run of ``132f824`` (``make signoff``, clean clone)
+     - tile
+     - ECO stage (its route running at the session's end)
+     - -0.3 (routed, extracted); +0.9 after the edits (estimate)
+     - -0.3
+     - -2.9; +2.4 after the edits (estimate)
+     - 0
+     - 7 markers after the router's passes
+     -
+     -
+     - ``eleventh_pass.rst``

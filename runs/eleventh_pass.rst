@@ -212,6 +212,43 @@ thing to read on the next tile.
      - -11.3 ps
      - the same paths first; stopped during global route
 
+.. list-table:: Tile of ``132f824``, release run started at 05:38 UTC (``/var/cache/jird-vwr/release13``)
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - detailed placement
+     - +2.3 ps
+     - +1.9 ps
+     - ideal clocks
+   * - clock tree
+     - +0.7 ps
+     - +4.9 ps
+     -
+   * - global route
+     - -1.3 ps (TNS -1.3 ps)
+     - +1.2 ps
+     - worst ``phy_rx_data[59]`` into ``rx_data_q[59]``, through the rx
+       register's load select; the tx path meets on this layout
+   * - detailed route
+     -
+     -
+     - 7 markers after the router's passes
+   * - ECO stage, before its edits
+     - -0.3 ps
+     - -2.9 ps
+     - extracted
+   * - ECO stage, after its edits
+     - +0.9 ps (estimate)
+     - +2.4 ps (estimate)
+     - 116 hold buffers, 22 slew edits, 7 cells to SLVT (0.83%); its route
+       was still running at 07:06 UTC, when this record was written
+
+The run goes on to the tile's GDS, views, sign-off and the top's layout; at
+the end of this session it had not reached them.
+
 No figure of these runs is a sign-off of the design as it now stands: the
 tile's rx register and the tiles' reset changed in ``132f824``, and the top
 was not routed. No layout picture was drawn of them.

@@ -460,7 +460,10 @@ setup -24.6 ps on `xbar_in_credit_valid`, ir 0.385% on VDD and 9 pins at
 placed the top, whose worst paths (-242.5 ps) were the reset pins taken to
 the tiles without a register. The reset mend was then done again without
 them (`132f824`), so the release run of that commit, started at 05:38 UTC
-on 2026-12-24 in a clean clone, builds both levels anew.
+on 2026-12-24 in a clean clone, builds both levels anew. Its tile reached
+the ECO stage in this session: -1.3 ps at global route with the tx path met,
+7 router markers, -0.3 ps and hold -2.9 ps routed and extracted, +0.9 ps and
++2.4 ps by the stage's estimate after its edits, its route then running.
 
 ## Open items
 
