@@ -145,7 +145,11 @@ package vwr_bench_pkg;
         int left = cycle_slots - position;
         int length = 3 + draw.below(left - 2 < 12 ? left - 2 : 12);
         if (left - length > 0 && left - length < 3) length = left;
-        if (cross_first && position == 0) length = 12 + draw.below(5);
+        // the first frame to the other row must still be arriving when its
+        // window starts to release it, so that a row that goes away then
+        // leaves it to be closed: its source can run W words and the
+        // crossbar's stages ahead of the window
+        if (cross_first && position == 0) length = WINDOW_WORDS + 10 + draw.below(5);
         cuts.push_back(position);
         position += length;
       end
@@ -1218,13 +1222,18 @@ package vwr_bench_pkg;
         push_read(t, t, ADDR_SLOT_SHADOW);
       end
       wait_reads(NORTH, "north-only tables");
-      change = feed_tag[0] + 16'd4;
+      change = lead_tag() + 16'd4;
       for (int t = 0; t < 4; t++) begin
         push_write(t, t, ADDR_COMMIT, {15'd0, 1'b1, change});
         feed_later[t] = north_plan;
         feed_switch[t] = change;
       end
-      while (model.last_tag[0] != change + 16'd1) tick();
+      // The sources of the north row can be a few cycles apart here, since
+      // their rates differ while the tables still list the south row. The
+      // windows take the new tables at change, and the sources ahead wait for
+      // the others there; the power-up starts once every north window is
+      // past that, so the rates below measure the power-up alone.
+      wait_windows(NORTH, change + 16'd2, "north row on its own schedule");
 
       // FPGA 5 offers a configuration header all through power-up
       push_read(5, 5, ADDR_FRAMES_SENT);
@@ -1247,7 +1256,7 @@ package vwr_bench_pkg;
         push_read(t, t, ADDR_SLOT_SHADOW);
       end
       wait_reads(ALL, "tables for the rejoin");
-      change = feed_tag[0] + 16'd6;
+      change = lead_tag() + 16'd6;
       for (int t = 0; t < PORTS; t++) push_write(t, t, ADDR_COMMIT, {15'd0, 1'b1, change});
       for (int t = 0; t < 4; t++) begin
         feed_later[t] = plan;
@@ -1377,7 +1386,7 @@ package vwr_bench_pkg;
         push_read(t, t, ADDR_RECEIVE_SHADOW);
       end
       wait_reads(ALL, "shadow tables under traffic");
-      change = feed_tag[0] + 16'd4;
+      change = lead_tag() + 16'd4;
       for (int t = 0; t < PORTS; t++) begin
         push_write(t, t, ADDR_COMMIT, {15'd0, 1'b1, change});
         feed_later[t] = plans[1];
@@ -1391,7 +1400,7 @@ package vwr_bench_pkg;
         push_read(t, t, ADDR_SLOT_SHADOW);
       end
       wait_reads(ALL, "last shadow tables");
-      change = feed_tag[0] + 16'd5;
+      change = lead_tag() + 16'd5;
       for (int t = 0; t < PORTS; t++) begin
         push_write(t, t, ADDR_COMMIT, {15'd0, 1'b1, change - 16'd1});
         push_write(t, t, ADDR_COMMIT, {15'd0, 1'b1, change});
@@ -1520,6 +1529,22 @@ package vwr_bench_pkg;
       stream(ALL, plan, feed_tag[0], 4);
       settle("after crc injection", 4000);
       check_status(ALL, "after crc injection");
+    endtask
+
+    // every window of the given ports expects this tag or a later one
+    task wait_windows(bit [PORTS-1:0] ports, bit [15:0] tag, string what, int most = 20000);
+      longint start = cycle;
+      bit behind = 1'b1;
+      while (behind) begin
+        tick();
+        behind = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (ports[p] && 16'(model.expected_tag[p] - tag) >= 16'h8000) behind = 1'b1;
+        if (cycle - start > most) begin
+          fail($sformatf("%s: tag %0d not reached%s", what, tag, pending_summary()));
+          return;
+        end
+      end
     endtask
 
     // every port has sent a header of this tag or a later one
