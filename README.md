@@ -535,9 +535,17 @@ the ECO stage in this session: -1.3 ps at global route with the tx path met,
   sees; the row is then reset and its frames closed. Found by reasoning
   while the reset edges were derived; the RTL before the eleventh pass did
   the same at two edges.
-- The bench's `absence` run fails with seeds 2 and 5 ("no frame of the
-  south row was closed when it went away") on the RTL before and after the
-  eleventh pass; CI runs seed 1. The bring-up part of `absence` checks
+- The bench's `absence` run fails with seeds 3 and 12 (bench of
+  `eea9ee8`, RTL of `132f824`): while the south row is absent and the
+  tables still list it, the north row's rx ports move 983 to 993 words in
+  1,000 cycles, not 1,000. In seed 3 each north crossbar input waits 4 or 5
+  cycles in 300 with its head frame not granted, for a credit (inputs 1
+  and 3) or behind another input's frame at a north output; the cause was
+  traced no further. The other 11 runs pass seeds 1 to 12, and CI runs
+  seed 1. Earlier failures of seeds 2, 5, 9, 10 and 11 came from the bench:
+  commit tags counted from port 0's feed while another port had already
+  sent the tag (seed 9 then stopped the north row), and first cross-row
+  frames too short to be closed. The bring-up part of `absence` checks
   that every port keeps moving words under its eight-port schedule, not
   full rate, which that schedule cannot reach (port 7 receives 52 words an
   emulation cycle), and the cases at W = 10 cannot run, since the bench
