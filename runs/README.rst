@@ -426,3 +426,14 @@ single runs are in this folder.
      -
      -
      - ``eleventh_pass.rst``
+   * - twelfth pass, release run of ``132f824`` continued (``make signoff``, clean clone)
+     - tile
+     - GDS, sign-off (SIGNOFF FAIL, 21 passed; ir and electrical pass but for their pending rows)
+     - -10.8 (sign-off, SS); -0.4 in the flow
+     - -230.8 (sign-off, ``func``)
+     - +7.7 (sign-off)
+     - 0; 587.6 mm of wire
+     - 7 markers after the router's passes, none after the ECO stage's route
+     - 40,419 synthesized, 48,750 after the ECO stage
+     - 8,641.6 (cells)
+     - ``twelfth_pass.rst``

@@ -1,0 +1,113 @@
+Twelfth pass: the layout of the mended RTL, and the absence run's seeds
+======================================================================
+
+The release run of ``132f824`` (the RTL of the six mends, with the reset
+mend's second form) ran ``make signoff`` in a clean clone
+(``/var/cache/jird-vwr/release13``), started at 05:38 UTC on 24 December.
+The tile's ECO stage was stopped during its route at the end of the
+previous session. The stage's route was run again in its own session
+(``flow/common/eco_route.tcl``, as the stage runs it) from the stage's kept
+edited database, and ``make signoff`` then went on over the same folder at
+07:55 UTC, after a pull of ``9a3021a``, which changes records only.
+
+Tile
+----
+
+.. list-table:: Tile of ``132f824``
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - detailed placement
+     - +2.3 ps
+     - +1.9 ps
+     - ideal clocks; 43,800 cells, 12,545 scan flops, 295 clock gates, 56%
+   * - clock tree
+     - +0.7 ps
+     - +4.9 ps
+     -
+   * - global route
+     - -1.3 ps
+     - +1.2 ps
+     - no overflow, 587.6 mm of wire
+   * - detailed route
+     -
+     -
+     - 7 markers after the router's passes
+   * - ECO stage
+     - -0.4 ps
+     - +7.7 ps
+     - 116 hold buffers, 22 slew edits, 7 cells to SLVT (0.83%); no marker
+       after its route
+   * - sign-off
+     - -10.8 ps on 49 of 25,385 endpoints (230.8 ps in all)
+     - +7.7 ps
+     - ``SIGNOFF FAIL``, 21 passed; failed ir and electrical only because
+       their pending rows now have nothing under them; open rtl, slack,
+       record
+
+The flow's figures are its own timing at SS (setup) and FF (hold), on the
+wires that it extracted. Sign-off's figures: 8.75 mW at TT, static drop
+0.17% on VDD and 0.19% on VSS against 0.3%, no pin over the slew limit, drc,
+lvs, equiv, gatesim (22 of 22), bench (14 of 14), coverage and mutants pass.
+The tile's scan shift and its floorplan, pin, chain and SLVT-share check
+(0.8%) pass.
+
+The worst setup path runs from ``phy_tx_ready`` into
+``u_tx.tx_data[65]``: the port's buffer, a NOR2, an INVx11 and a BUFx12f
+with 37 loads (55 ps of the path's 160 ps), then a NOR2 and an AO21; all but
+the AO21 are SLVT. The flow read -0.4 ps on the same path: its input delays
+count from the register at the clock's mean arrival, which it found at
+281.4 ps, while sign-off's lies at 291.8 ps. Read on sign-off's SS wires,
+the tx data registers are clocked between 267.2 and 299.6 ps (late
+arrivals) against a median of 286.7 ps over all 12,545 registers; the tx
+outputs keep 32.4 ps of setup (``phy_tx_valid``) and the hold from
+``phy_tx_ready`` 44.7 ps at SS. A buffer split on the 37 loads, or a
+flow-side margin on this input of about the 10 ps between the two
+references, is what the next tile layout needs; this tile was left as it is,
+since the top had been placed against its views.
+
+.. image:: tile_twelfth_routed.png
+
+Bench: seeds of the absence run
+-------------------------------
+
+Seeds 1 to 12 of all twelve runs on the RTL of ``132f824``, with the bench
+of ``9a3021a``: every run passed every seed except ``absence``, which failed
+seeds 2, 5, 9, 10, 11 and 12. Three causes were found.
+
+* Commit tags were counted from port 0's feed. The ports' feeds drift
+  apart by up to five tags when their rates differ, and with seed 9 port 3
+  had already queued tag 9891 when the north-only commit of that tag was
+  written. Tile 3 framed that tag under its old slot table, its crossbar
+  input took data words for headers (a head key of tag 30208), and a
+  progress word with that key made window 2 skip a listed frame; the north
+  row then stopped. The interface asks for a commit to be armed before any
+  FPGA sends its tag, so this was the bench's fault. Commit tags now count
+  from the port furthest ahead (``eea9ee8``), in the absence and commit
+  runs.
+* The first frames across the rows were 10 to 14 data words. A frame of 10
+  words has left its source before its window reaches its second word, so
+  the power-down closed nothing (seeds 2, 5, 10, 11). They are now W + 8 to
+  W + 12 words.
+* With the new lengths, seed 1 measured the north row's rates while the
+  sources that led waited at the north-only commit for the others (800 to
+  935 words in 1,000 cycles). The measurement now starts once every north
+  window expects two tags past that commit.
+
+After ``eea9ee8``, seeds 1 to 12 of the twelve runs all pass except
+``absence`` with seeds 3 and 12: while the south row is absent and the
+tables still list it, the north rx ports move 983 to 993 words in 1,000
+cycles. In seed 3 the power-down leaves the north sources up to about 14
+words apart within a cycle, and each north crossbar input then waits 4 or 5
+cycles in 300 with its head frame not granted: inputs 1 and 3 for a credit,
+where they lead the other sources of a window, inputs 0 and 2 behind an
+earlier frame at a north output. Since every source loses about as much, the
+offsets stay until the north row takes its own tables. The two seeds stay
+listed as misses.
+
+``signoff run signoff/vwr_top.toml --only lock,design,bench,coverage,mutants
+-j 4`` on a clean clone of ``a913450``: bench 16 of 16, coverage and mutants
+pass, with survivors 4, 97, 106 and 108 as before (tb/README.rst).

@@ -538,10 +538,18 @@ the ECO stage in this session: -1.3 ps at global route with the tx path met,
 - The bench's `absence` run fails with seeds 3 and 12 (bench of
   `eea9ee8`, RTL of `132f824`): while the south row is absent and the
   tables still list it, the north row's rx ports move 983 to 993 words in
-  1,000 cycles, not 1,000. In seed 3 each north crossbar input waits 4 or 5
-  cycles in 300 with its head frame not granted, for a credit (inputs 1
-  and 3) or behind another input's frame at a north output; the cause was
-  traced no further. The other 11 runs pass seeds 1 to 12, and CI runs
+  1,000 cycles, not 1,000. In seed 3 the power-down leaves the north
+  sources up to about 14 words apart within a cycle (window 0 receives
+  source 3's frame at slot 15 of the next tag 7 cycles after source 1's
+  frame at slot 26). Each north crossbar input then waits 4 or 5 cycles in
+  300 with its head frame not granted, for a credit where it leads a
+  window's other sources (inputs 1 and 3) or behind an earlier frame at a
+  north output (inputs 0 and 2), and since every source loses about as
+  much, the offsets stay until the north row takes its own tables, after
+  which the run measures full rate. The Latency section promises full rate
+  only while each awaited header is in place in time, which such offsets
+  break; whether the bench should ask for full rate in this interval is
+  left open. The other 11 runs pass seeds 1 to 12, and CI runs
   seed 1. Earlier failures of seeds 2, 5, 9, 10 and 11 came from the bench:
   commit tags counted from port 0's feed while another port had already
   sent the tag (seed 9 then stopped the north row), and first cross-row
