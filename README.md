@@ -16,10 +16,11 @@ clamps.
 ## Targets and results
 
 Nothing is signed off. The figures come from the runs named in the last
-column. The layout and sign-off figures of the tenth pass belong to the RTL
-before the eleventh pass's mends (section Changed in the eleventh pass);
-both levels are being laid out again from `5f106f4`, and the figures of that
-run that exist are named as the eleventh pass's release run.
+column. The tile's rows give the twelfth pass's layout of the RTL of
+`132f824`, which holds the eleventh pass's mends (section Changed in the
+eleventh pass). The top's layout and sign-off rows still give the tenth
+pass, whose RTL came before the mends, except where a row names the twelfth
+pass; the top of `132f824` is being laid out in the same release run.
 
 - **Tenth pass, release run, tile**: `make signoff` in a clean clone of
   `10a867d` with an empty build folder: the tile from synthesis to GDS,
@@ -78,6 +79,17 @@ run that exist are named as the eleventh pass's release run.
   (`runs/tile_second_pass.rst`), the last run of that kind.
 - **Eighth pass, function**: `make bench` and `make mutants` on commit
   `442f865`, with the order key copies (`runs/eighth_pass.rst`).
+- **Twelfth pass, release run**: `make signoff` in a clean clone of
+  `132f824` (records up to `9a3021a` pulled later, no stage ran again for
+  them): the tile to GDS (its ECO stage's route, stopped at a session's
+  end, was run again in a session of its own from the stage's edited
+  database, as the stage runs it), its views, `signoff run
+  signoff/vwr_tile.toml -j 4`, `make scan-sim-tile` and `make tile-check`,
+  and the top's layout (`runs/twelfth_pass.rst`).
+- **Twelfth pass, bench seeds**: the twelve runs with seeds 1 to 12 on the
+  RTL of `132f824`, with the bench of `9a3021a` and of `eea9ee8`, and
+  `signoff run signoff/vwr_top.toml --only lock,design,bench,coverage,mutants
+  -j 4` on a clean clone of `a913450` (`runs/twelfth_pass.rst`).
 - **Eleventh pass, release runs**: `make signoff` in clean clones of
   `5f106f4` and, over the same folder, `abc29ee`: the tile to GDS and its
   sign-off, the top to its clock tree (`runs/eleventh_pass.rst`). Their
@@ -103,14 +115,14 @@ it.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, each shown to change no output the specification fixes (`tb/README.rst`); survivor 25 of `f5d9d3b`'s run now has a test | eleventh pass, CI |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (93.3%, 95%); survivors 12, 26, 91 (`tb/README.rst`) | ninth pass, tile sign-off |
 | coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | eleventh pass, CI |
-| tile setup at placement | within 47 ps of 941 ps | -2.0 ps, hold +1.5 ps | tenth pass, release run |
-| tile after the clock tree | setup and hold met | setup -0.4 ps, hold +4.9 ps | tenth pass, release run |
-| tile global route | no overflow | 0 overflow, setup -2.5 ps (TNS -2.5 ps), hold +3.9 ps, 580.8 mm of wire | tenth pass, release run |
-| tile detailed route | no marker | 10 markers after the router's passes (no short), 34 minutes; 18 after the ECO stage's route, 3 of them shorts, 17 in one spot on the pack fence's north edge. The second release run's tile (`73079db`): 1 after the router's passes, none after the ECO stage's route, routing, drc and lvs pass by sign-off | tenth pass, release run and second release run |
-| tile timing, routed and extracted | setup and hold met at every corner | met: after the ECO stage, by sign-off, setup +9.1 ps and hold +5.9 ps at every corner in both modes; the flow's own +9.2 ps and +5.9 ps, and -2.6 ps and +0.3 ps before the stage ; the second release run's tile (`73079db`) misses setup by 8.1 ps at SS on 8 endpoints from `cfg_addr[1]`, hold +7.6 ps | tenth pass, release run and second release run |
-| tile cells | about 27,000 | 39,532 synthesized, 47,776 after the ECO stage with taps, hold and slew buffers | tenth pass, release run, `make tile-check`, `runs/window_depth.rst` |
-| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 60.4% of the core after the ECO stage | tenth pass, release run, `make tile-check` |
-| SLVT share | at most 32% at each level | tile 1.4% after its ECO stage; top 2.10% after its ECO stage | tenth pass, release run, `make tile-check` and the top's ECO report |
+| tile setup at placement | within 47 ps of 941 ps | +2.3 ps, hold +1.9 ps | twelfth pass, release run |
+| tile after the clock tree | setup and hold met | setup +0.7 ps, hold +4.9 ps | twelfth pass, release run |
+| tile global route | no overflow | 0 overflow, setup -1.3 ps (TNS -1.3 ps), hold +1.2 ps, 587.6 mm of wire | twelfth pass, release run |
+| tile detailed route | no marker | 7 markers after the router's passes, none after the ECO stage's route; routing, drc and lvs pass by sign-off | twelfth pass, release run |
+| tile timing, routed and extracted | setup and hold met at every corner | by sign-off, setup -10.8 ps at SS in `func` on 49 endpoints, all from `phy_tx_ready` into the tx data registers; hold +7.7 ps. The flow's own after the ECO stage: -0.4 ps and +7.7 ps, its input delays counting from a register 10.4 ps earlier than sign-off's (`runs/twelfth_pass.rst`) | twelfth pass, release run |
+| tile cells | about 27,000 | 40,419 synthesized, 48,750 after the ECO stage with taps, hold and slew buffers | twelfth pass, release run, `make tile-check`, `runs/window_depth.rst` |
+| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 61.3% of the core after the ECO stage | twelfth pass, release run, `make tile-check` |
+| SLVT share | at most 32% at each level | tile 0.8% after its ECO stage (twelfth pass); top 2.10% after its ECO stage (tenth pass) | release runs, `make tile-check` and the top's ECO report |
 | top setup at placement | within 47 ps of 941 ps | -60.2 ps (TNS -28.4 ns), hold -22.6 ps at FF, ideal clocks | tenth pass, release run |
 | top after the clock tree | setup and hold met | setup -139.3 ps (TNS -164.7 ns), hold -8.3 ps after 7,544 hold buffers, every tile pin and PHY copy within 14.8 ps of its aim, against the routed tile's views | tenth pass, release run |
 | top global route | no overflow | 1,208 overflow, all on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -234.9 ps (TNS -286.1 ns), hold -25.0 ps | tenth pass, release run |
