@@ -514,13 +514,18 @@ the ECO stage in this session: -1.3 ps at global route with the tx path met,
   rounds did not reach (changed in `1051350`, not yet signed off). One output is over its capacitance limit. Top clocks: one
   register clock pin at 66.6 ps against 60, and the config decoder's port
   registers skewed by 63.1 ps against 47.05.
-- Tile: the second release run's tile (`73079db`) passes routing, drc,
-  lvs, electrical and clocks, and misses setup by 8.1 ps at SS on 8
-  endpoints from the input `cfg_addr[1]`; the first run's tile met setup
-  (+9.1 ps) and hold, but left 18 router markers, an lvs short and 4 drc
-  markers at one spot where the ECO stage's route had run out of passes,
-  and 6 pins over the slew limit on one net routed again for a hold
-  buffer after the slew edits had found it under their limit.
+- Tile (twelfth pass, `132f824`): sign-off passes everything but the rtl
+  check and setup, -10.8 ps at SS on 49 endpoints, all from `phy_tx_ready`
+  into the tx data registers. The flow's own timing read -0.4 ps there,
+  since it counts the input delay from a mean-arrival register 10.4 ps
+  earlier than sign-off's, and its ECO sizing found the path's cells in
+  SLVT but for the last AO21; 55 ps of the path lie in one BUFx12f with 37
+  loads. The tx data registers are clocked at 267 to 300 ps (late
+  arrivals at SS) against a median of 287 ps over all registers, not 77 ps
+  early as the eleventh pass's first tile read. The tx outputs keep 32.4
+  ps of setup and the input's hold 44.7 ps at SS (FF not read), so the next
+  tile layout can split that load, give the flow a margin of the 10 ps on
+  this input, or delay the tx registers' clock branch by about 15 ps.
 - The tile's synthesis is not repeatable across clean clones: the two
   release runs' netlists have the same 39,532 cells under other net names
   and connections, and their layouts differ (setup after the ECO stage
@@ -570,12 +575,6 @@ the ECO stage in this session: -1.3 ps at global route with the tx path met,
   full rate, which that schedule cannot reach (port 7 receives 52 words an
   emulation cycle), and the cases at W = 10 cannot run, since the bench
   runs at the built W.
-- Tile of the eleventh pass's first release run: setup -12.8 ps from
-  `phy_tx_ready` into the tx data registers. Those registers hang behind the
-  tx output's clock gates (`u_tx.g_output[*]`), whose trees are two buffer
-  levels deep, so they are clocked about 77 ps ahead of the tile's mean at
-  SS; the branch behind those gates needs balancing to the mean, or a delay
-  of its own, in the tile's clock tree stage. Not yet changed.
 - Every miss of the sign-off runs is a row in `signoff/pending`.
 
 ## Layout of the repository
