@@ -111,3 +111,59 @@ listed as misses.
 ``signoff run signoff/vwr_top.toml --only lock,design,bench,coverage,mutants
 -j 4`` on a clean clone of ``a913450``: bench 16 of 16, coverage and mutants
 pass, with survivors 4, 97, 106 and 108 as before (tb/README.rst).
+
+Top
+---
+
+The top of ``132f824`` against the views of the tile above, in the same
+run, on 8 threads:
+
+.. list-table:: Top of ``132f824``
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - detailed placement (08:41)
+     - -61.5 ps (TNS -33.6 ns)
+     - -15.9 ps
+     - ideal clocks; 58,531 cells, 8,331 scan flops, 61%; worst the PHY-side
+       clamp enable of column 3 (an INVx4 and a BUFx6f with 33 loads) into
+       ``phy7_tx_data``, then the allocation loop; the tenth pass read -60.2
+       ps (TNS -28.4 ns)
+   * - clock tree (09:06)
+     - -137.5 ps (TNS -162.6 ns)
+     - -13.2 ps
+     - 6,937 hold buffers, 53 delay buffers from the tree builder
+   * - global route (09:13)
+     - -242.5 ps (TNS -308.2 ns)
+     - -43.6 ps
+     - 755 overflow (453 on M3, 302 on M5) before the stage moves the
+       guides of 7 nets that cross the south tiles to M7; 1,881.7 mm of
+       wire, 9% more than the tenth pass's 1,722.8 mm; worst the allocation
+       loop into ``u_input_0.head_data``
+   * - detailed route (10:07)
+     -
+     -
+     - 52 minutes, peak 23.3 GB; 25 markers after its passes
+   * - ECO stage (11:02)
+     - -203.4 ps (TNS -224.5 ns)
+     - -27.7 ps
+     - before its edits -217.8 ps and -75.4 ps; slew edits 92 SLVT twins,
+       39 sized, 52 buffers; 165 cells to SLVT (2.22%); 3,019 hold buffers
+       in six rounds, 563 endpoints left for their setup slack; its route
+       ended with no marker
+   * - finish and GDS (11:09)
+     -
+     -
+     - fill, extraction, GDS
+
+The flow's figures are its own timing at SS (setup) and FF (hold). Read on
+the ECO stage's extracted wires before its edits, the worst hold endpoints
+at FF were scan inputs into the spine's first flops (-52.1 ps), the PHY
+inputs into tiles 0 and 4 (about -31 to -35 ps), and one progress-word
+register of output 5 (-33.4 ps); the worst setup endpoints were input 7's
+head select, the allocation loop as in the tenth pass.
+
+.. image:: top_twelfth_routed.png
