@@ -167,3 +167,22 @@ register of output 5 (-33.4 ps); the worst setup endpoints were input 7's
 head select, the allocation loop as in the tenth pass.
 
 .. image:: top_twelfth_routed.png
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/vwr_top.toml -j 11`` in the same run, beside the
+top's own checks: ``SIGNOFF FAIL``, 22 passed. routing, drc (its drawn
+windows), lvs, ir, power, gatesim (24 of 24), equiv, crossings, bench,
+coverage and mutants pass; routing fails only because its pending row has
+nothing left under it. Open: setup -203.4 ps at SS in ``func`` and
+``func_iso`` (the allocation loop, as in the tenth pass's -184.1 ps), output
+setup -26.0 ps on 79 outputs (the column 3 PHY-side clamp enable), hold up to
+-22.0 ps on input ports into the tiles, 102 pins over the slew limit at SS
+(worst 0.4881 ns) and 3 over their capacitance limit, clock slew 71.6 ps on
+5 pins and port skew 64.5 ps in the config decoder, levels (the tile's
+sign-off fails) and rtl. 93.5 mW, 1,772.5 mm of wire. The top's own checks:
+scan shift, four-state reset, isolation and the clamp check on the final
+netlist pass; flat timing gives setup -203.4 ps and hold -37.5 ps at SS in
+``func``. The IR maps of the top's own checks had not been read when this
+record was written.

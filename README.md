@@ -20,7 +20,11 @@ column. The tile's rows give the twelfth pass's layout of the RTL of
 `132f824`, which holds the eleventh pass's mends (section Changed in the
 eleventh pass). The top's layout and sign-off rows still give the tenth
 pass, whose RTL came before the mends, except where a row names the twelfth
-pass; the top of `132f824` is being laid out in the same release run.
+pass; the top of `132f824` was laid out and signed off in the same
+release run (SIGNOFF FAIL, 22 passed: setup -203.4 ps in the allocation
+loop, output setup -26.0 ps, hold -22.0 ps, slew, clocks; routing with no
+marker, drc, lvs and ir pass), recorded in `runs/twelfth_pass.rst` and
+`signoff/pending`; its rows below are not yet rewritten.
 
 - **Tenth pass, release run, tile**: `make signoff` in a clean clone of
   `10a867d` with an empty build folder: the tile from synthesis to GDS,
