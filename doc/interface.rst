@@ -615,7 +615,9 @@ commit is taken at once.
 The window keeps an expected tag T and an entry pointer e. For entry e, with
 source s and slot p, it looks at the head of queue s:
 
-* source s absent: the entry is skipped and counted in ``missed_frames``;
+* source s gone, that is absent, or returned and not yet heard at this window
+  (section Switched domain): the entry is skipped and counted in
+  ``missed_frames``;
 * queue s empty: the window waits;
 * head key equal to (T, p, s): the frame is released, one word a cycle;
 * head key smaller: the frame has passed; it is discarded to its end at one
@@ -640,6 +642,15 @@ it in ``missed_frames``, as a larger head key does. A kept word with tag T
 and slot p means that the frame is still on its way, and the window waits.
 
 After the last entry, T rises by one (modulo 65536) and e returns to 0.
+
+The table is gone while every source that it lists, up to its first invalid
+entry, is gone. A pass that skips its last entry while the table is gone
+leaves T as it is and the window not synchronized, and e returns to 0. A
+window that is not synchronized waits at entry 0 while the table is gone,
+skipping nothing and counting nothing. Once a listed source is back, it walks
+the table as any window that is not synchronized does, and takes T from the
+first frame that it releases. The window therefore keeps the tag at which
+its sources left, and the commit rule of the section Commit can still be met.
 
 Frames of successive entries are released back to back when each header is at
 the head of its queue by the cycle after the last word of the frame before it.
@@ -716,10 +727,16 @@ powered.
 The south row is held in reset while ``rst_n``, ``pwr_south_rst_n`` or
 isolation asks for it, so its reset ends only after the clamps have opened,
 whatever the order of the two inputs. The south row is absent while it is held
-in reset. ``xbar_in_absent`` bits 4 to 7 are 1 then, and bits 0 to 3 are
-always 0. Each spine column has its own register of the absent flag, which
-its tiles, input FIFOs, credit counters and grant copy read. The crossbar input FIFOs of ports 4 to 7, and the credit counters of
-outputs 4 to 7, are reset with the south row.
+in reset, and for one cycle after. The crossbar input FIFOs of ports 4 to 7,
+and the credit counters of outputs 4 to 7, are reset with the south row, one
+cycle after its tiles. The absent flag is set in the first cycle of that
+crossbar reset and cleared one cycle after it ends. A word that an output
+grants from a south input in the last cycle before the input's FIFO is
+emptied reaches the inbound link register one cycle later, so every window
+still sees the flag with that word and ignores it, however short the reset.
+``xbar_in_absent`` bits 4 to 7 are 1 while the south row is absent, and bits 0
+to 3 are always 0. Each spine column has its own register of the absent flag,
+which its tiles, input FIFOs, credit counters and grant copy read.
 
 While source s is absent:
 
@@ -751,6 +768,14 @@ new table after the flags have cleared, so from that tag on it waits for the
 frames of every source that the table lists. When the south row is reset
 alone in mid-traffic and the tables stay in place, each window skips the
 returning sources until they send to it, and the router keeps running. A
+window whose table lists only south sources stops T, once its table is gone,
+at the tag of the pass in which they left, and waits at entry 0 (section
+Reorder window). Tables may then be written and committed in the south tiles
+at a tag after every tag sent before the reset, and the south FPGAs restart
+at slot 0 of that tag. Such a window then takes that tag from the first frame
+that it releases and releases the frames of the returning sources from then
+on; a frame whose entry the window has already skipped because its source
+was not yet heard is discarded as stale, as at any rejoin. A
 source that rejoins several cycles ahead of the windows, or frames sent to a
 south tile whose tables are not yet written, can stop the router, which must
 then be reset.

@@ -15,6 +15,7 @@ module power_control (
   logic south_request_n;
   logic isolation_request;
   logic south_hold;
+  logic south_hold_q;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -61,9 +62,13 @@ module power_control (
       end
     end
 
+    // Set with the crossbar's south reset and cleared one cycle after it: a
+    // word that an output granted from a south input in the last cycle before
+    // that input's FIFO was emptied reaches the inbound link register a cycle
+    // later, and must still find the flag there, however short the reset.
     (* keep *)
     always_ff @(posedge clk) begin
-      absent_copy <= south_hold;
+      absent_copy <= south_hold || south_hold_q;
     end
 
     assign isolation[k] = isolation_copy;
@@ -85,6 +90,7 @@ module power_control (
 
   always_ff @(posedge clk) begin
     south_rst_n <= !south_hold;
+    south_hold_q <= south_hold;
   end
 
 endmodule

@@ -83,6 +83,7 @@ module reorder_window (
   logic [7:0]     lookahead_far_source;
   logic           moved;
   logic           wrapped;
+  logic [7:0]     listed;
 
   // queue writes, each entry through its own clock gate
   for (genvar s = 0; s < 8; s++) begin : g_queue
@@ -208,6 +209,29 @@ module reorder_window (
   assign active_ready = |(active & nonempty);
   assign entry_ready = |(entry_source & nonempty);
   assign entry_gone = |(entry_source & (in_absent | ~heard));
+
+  // Sources that the table lists up to its first invalid entry, from
+  // registers a cycle behind the table. While none of them is present and
+  // heard, the table is gone: a pass ends without moving the expected tag,
+  // and the window waits at entry 0 until a listed source is back.
+  logic table_gone;
+  logic parked;
+
+  always_ff @(posedge clk) begin
+    logic [7:0] sources;
+    logic       open_list;
+    sources = '0;
+    open_list = 1'b1;
+    for (int e = 0; e < 32; e++) begin
+      open_list = open_list & receive_active[10 * e + ENTRY_VALID];
+      if (open_list)
+        sources[receive_active[10 * e + ENTRY_SOURCE +: 3]] = 1'b1;
+    end
+    listed <= sources;
+  end
+
+  assign table_gone = !(|(listed & ~in_absent & heard));
+  assign parked = !synchronized & table_gone & (entry_index == 5'd0);
 
   // Latest progress word, a bound below every later key of its source. It is
   // dropped once its tag is behind the expected tag, because a word kept for
@@ -343,6 +367,8 @@ module reorder_window (
       commit_now = 1'b1;
     end else if (!entry[ENTRY_VALID]) begin
       unsynchronize = 1'b1;
+    end else if (entry_gone && parked) begin
+      // the table is gone: wait at entry 0 until a listed source is back
     end else if (entry_gone) begin
       missed_now = 1'b1;
       advance_entry = 1'b1;
@@ -445,6 +471,11 @@ module reorder_window (
   logic [15:0] expected_plus_one;
   logic [15:0] head_tag_plus_one;
   logic        commit_next;
+  logic        gone_wrap;
+
+  // a pass that skipped its last entry while the table was gone keeps T and
+  // leaves the window not synchronized
+  assign gone_wrap = table_gone & entry_gone;
 
   assign first_entry = receive_active[9:0];
   assign first_source = 8'd1 << first_entry[ENTRY_SOURCE +: 3];
@@ -472,8 +503,11 @@ module reorder_window (
       entry_next = first_entry;
       entry_source_next = first_source;
       entry_index_next = 5'd0;
-      expected_next = synchronize ? head_tag_plus_one : expected_plus_one;
-      commit_next = synchronized & commit_hit;
+      if (synchronize)
+        expected_next = head_tag_plus_one;
+      else if (!gone_wrap)
+        expected_next = expected_plus_one;
+      commit_next = synchronized & commit_hit & !gone_wrap;
     end else if (advance_entry) begin
       entry_next = following;
       entry_source_next = following_source;
@@ -528,7 +562,7 @@ module reorder_window (
       moved <= advance_entry;
       wrapped <= advance_entry & wrap;
       expected <= expected_next;
-      if (unsynchronize)
+      if (unsynchronize || (advance_entry && wrap && gone_wrap))
         synchronized <= 1'b0;
       else if (synchronize)
         synchronized <= 1'b1;
