@@ -88,6 +88,28 @@ proc read_constraints {mode} {
   if {$warnings > 0} {
     error "reading $file gave $warnings warnings"
   }
+  flow_input_margins $mode
+}
+
+# A level may have the flow time some inputs later than its SDC does
+# (flow_input_margins: mode, clock, then port pattern and max delay in ps
+# pairs), where sign-off has read them later than the flow's own timing. Only
+# the flow's stages read these; sign-off reads the SDC alone.
+proc flow_input_margins {mode} {
+  global flow_input_margins
+  if {![info exists flow_input_margins] || ![dict exists $flow_input_margins $mode]} {
+    return
+  }
+  lassign [dict get $flow_input_margins $mode] clock pairs
+  set reference [at_mean_arrival $clock]
+  foreach {pattern max_delay} $pairs {
+    set ports [get_ports $pattern]
+    if {[llength $ports] == 0} {
+      error "flow input margin: no port matches $pattern"
+    }
+    set_input_delay {*}$reference -max $max_delay $ports
+    puts "flow input margin: $pattern at $max_delay ps ($mode)"
+  }
 }
 
 proc set_routing_rc {} {

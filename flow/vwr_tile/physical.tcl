@@ -8,6 +8,17 @@ set core_margin {1.08 1.08 1.08 1.08}
 set target_utilization 0.52
 set aspect_ratio 2.0
 
+# The twelfth pass's tile met setup in its own last timing (-0.4 ps after the
+# ECO, which aims at 10 ps) but sign-off found -10.8 ps at SS on 49 endpoints
+# from phy_tx_ready into the tx register. Sign-off's reference register for
+# the port budget came 10.4 ps later than the flow's, and the port's buffer
+# drove 37 loads for 55 ps. The flow therefore times phy_tx_ready 20 ps
+# later than the SDC's 675 ps, from placement on, so that repair splits the
+# fan-out while it still can.
+set flow_input_margins {
+  func {core_clk {phy_tx_ready 695}}
+}
+
 # pins, in bit order from west to east
 set pin_layer M5
 set pin_size {0.024 0.48}
