@@ -437,3 +437,14 @@ single runs are in this folder.
      - 40,419 synthesized, 48,750 after the ECO stage
      - 8,641.6 (cells)
      - ``twelfth_pass.rst``
+   * - twelfth pass, release run of ``132f824`` continued
+     - top
+     - GDS, sign-off (SIGNOFF FAIL, 22 passed; routing only on its stale row), own checks
+     - -203.4 (sign-off, SS; the flow's own after the ECO stage alike); output -26.0
+     - -227,900 (sign-off, ``func``)
+     - -22.0 (sign-off, SS, ``shift``), -17.1 at FF in ``func``; -44.8 flat at FF
+     - 755 (nets across the south tiles); 1,881.7 mm at global route, 1,772.5 mm routed
+     - 25 markers after the router's passes, none after the ECO stage's route; lvs and drc pass
+     - 42,279 synthesized, 58,531 at placement
+     - 9,261.6 (cells)
+     - ``twelfth_pass.rst``

@@ -184,5 +184,6 @@ setup -26.0 ps on 79 outputs (the column 3 PHY-side clamp enable), hold up to
 sign-off fails) and rtl. 93.5 mW, 1,772.5 mm of wire. The top's own checks:
 scan shift, four-state reset, isolation and the clamp check on the final
 netlist pass; flat timing gives setup -203.4 ps and hold -37.5 ps at SS in
-``func``. The IR maps of the top's own checks had not been read when this
-record was written.
+``func``, +9.5 ps and -36.8 ps at TT, +37.5 ps and -44.8 ps at FF. The own
+IR maps pass: the tile, fed where the top's grid reaches it, VDD 0.227% and
+VSS 0.230% at 21.83 mW; the top VDD 1.457%, VDD_SW 1.686% and VSS 1.543%.

@@ -16,15 +16,12 @@ clamps.
 ## Targets and results
 
 Nothing is signed off. The figures come from the runs named in the last
-column. The tile's rows give the twelfth pass's layout of the RTL of
-`132f824`, which holds the eleventh pass's mends (section Changed in the
-eleventh pass). The top's layout and sign-off rows still give the tenth
-pass, whose RTL came before the mends, except where a row names the twelfth
-pass; the top of `132f824` was laid out and signed off in the same
-release run (SIGNOFF FAIL, 22 passed: setup -203.4 ps in the allocation
-loop, output setup -26.0 ps, hold -22.0 ps, slew, clocks; routing with no
-marker, drc, lvs and ir pass), recorded in `runs/twelfth_pass.rst` and
-`signoff/pending`; its rows below are not yet rewritten.
+column. The tile's and the top's layout and sign-off rows give the twelfth
+pass's release run, which laid out the RTL of `132f824` (the eleventh
+pass's mends, section Changed in the eleventh pass) at both levels and
+signed both off (`runs/twelfth_pass.rst`). The RTL of `0f6b954` adds the
+two south-reset mends (section Changed in the twelfth pass); its layout
+has not finished, so no layout figure below comes from it.
 
 - **Tenth pass, release run, tile**: `make signoff` in a clean clone of
   `10a867d` with an empty build folder: the tile from synthesis to GDS,
@@ -126,127 +123,102 @@ it.
 | tile timing, routed and extracted | setup and hold met at every corner | by sign-off, setup -10.8 ps at SS in `func` on 49 endpoints, all from `phy_tx_ready` into the tx data registers; hold +7.7 ps. The flow's own after the ECO stage: -0.4 ps and +7.7 ps, its input delays counting from a register 10.4 ps earlier than sign-off's (`runs/twelfth_pass.rst`) | twelfth pass, release run |
 | tile cells | about 27,000 | 40,419 synthesized, 48,750 after the ECO stage with taps, hold and slew buffers | twelfth pass, release run, `make tile-check`, `runs/window_depth.rst` |
 | tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 61.3% of the core after the ECO stage | twelfth pass, release run, `make tile-check` |
-| SLVT share | at most 32% at each level | tile 0.8% after its ECO stage (twelfth pass); top 2.10% after its ECO stage (tenth pass) | release runs, `make tile-check` and the top's ECO report |
-| top setup at placement | within 47 ps of 941 ps | -60.2 ps (TNS -28.4 ns), hold -22.6 ps at FF, ideal clocks | tenth pass, release run |
-| top after the clock tree | setup and hold met | setup -139.3 ps (TNS -164.7 ns), hold -8.3 ps after 7,544 hold buffers, every tile pin and PHY copy within 14.8 ps of its aim, against the routed tile's views | tenth pass, release run |
-| top global route | no overflow | 1,208 overflow, all on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -234.9 ps (TNS -286.1 ns), hold -25.0 ps | tenth pass, release run |
-| top detailed route | no marker | 30 markers after the router's passes (27,592 after the first), 66 min on 10 threads, 3 shorts; 1 after the ECO stage's route (metal spacing to VSS on M3), no short | tenth pass, release run |
-| top timing, routed and extracted | setup and hold met | after the ECO stage, by sign-off: setup -184.1 ps at SS in `func` and `func_iso` (2,337 of 18,864 endpoints in `func`), met at TT (+46.7 ps) and FF (+92.1 ps); output setup -38.8 ps (8 outputs); hold -13.7 ps at FF in `func`, -11.1 ps in `func_iso`, -17.1 ps in `shift`, the worst paths from input ports, most into the tiles. Flat timing: setup -184.1 ps and hold -22.7 ps at SS, hold -43.3 ps at FF. Before the stage, the flow's own: -211.4 ps and -30.8 ps | tenth pass, release run |
-| top cells of its own | about 17,000 | 40,554 synthesized with the key copies; 67,345 instances in the routed top by sign-off's count (69,851 in the ninth pass) | tenth pass, release run |
+| SLVT share | at most 32% at each level | tile 0.8% and top 2.22% after their ECO stages (twelfth pass) | release runs, `make tile-check` and the top's ECO report |
+| top setup at placement | within 47 ps of 941 ps | -61.5 ps (TNS -33.6 ns), hold -15.9 ps at FF, ideal clocks; worst the column-3 PHY clamp enable into `phy7_tx_data`, then the allocation loop | twelfth pass, release run |
+| top after the clock tree | setup and hold met | setup -137.5 ps (TNS -162.6 ns), hold -13.2 ps after 6,937 hold buffers, against the routed tile's views | twelfth pass, release run |
+| top global route | no overflow | 755 overflow (453 on M3, 302 on M5), on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -242.5 ps (TNS -308.2 ns), hold -43.6 ps, 1,881.7 mm of wire | twelfth pass, release run |
+| top detailed route | no marker | 25 markers after the router's passes (52 min on 10 threads), none after the ECO stage's route; routing, drc and lvs pass by sign-off | twelfth pass, release run |
+| top timing, routed and extracted | setup and hold met | by sign-off: setup -203.4 ps at SS in `func` and `func_iso` (2,759 of 19,278 endpoints in `func`), the allocation loop from `u_allocator.port[3].source[5].count` into `u_input_0.head_data`, met at TT and FF; output setup -26.0 ps at SS on 79 outputs, the column-3 PHY clamp enable into `phy7_tx_data`; hold -17.1 ps at FF in `func` (495 endpoints), -14.7 ps in `func_iso` and -22.0 ps at SS in `shift`, every worst path from an input port into a tile. Flat timing: setup -203.4 ps and hold -37.5 ps at SS, +9.5 ps and -36.8 ps at TT, +37.5 ps and -44.8 ps at FF. The flow's own after its ECO stage: -203.4 ps and -27.7 ps | twelfth pass, release run |
+| top cells of its own | about 17,000 | 42,279 synthesized with the key copies; 58,531 after placement with scan, taps and repair | twelfth pass, release run |
 | top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
-| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the release run's tile and 32 of 32 on its routed top (tenth pass), as on the ninth pass's | `make scan-sim-tile scan-sim-top` |
-| reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the tenth pass's release run and in the CI runs on `4ed477e` and `1051350` | `make xsim-reset` |
-| isolation | no unknown past a clamp with the south row unknown | pass on the release run's routed top (tenth pass): 1,227 clamp outputs defined, north ports pass 16 frames each | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
-| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, fed where the top's grid reaches it: the own maps give VDD 0.261% and VSS 0.280% at 21.70 mW, and sign-off's ir passes; top, routed: the own maps give VDD 1.900%, VDD_SW 1.671% and VSS 1.529%, worst along the south edge, and sign-off's ir gives VDD 1.329%, VDD_SW 0.77%, VSS 0.803%. The ninth pass's top gave VDD 2.957% by the own maps, a miss | tenth pass, release run (`runs/tenth_pass.rst`), `make ir-tile ir-top` |
+| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the twelfth pass's routed tile (3,198 bits) and 32 of 32 on its routed top (3,459 bits) | `make scan-sim-tile scan-sim-top` |
+| reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the twelfth pass's release run and in every CI run | `make xsim-reset` |
+| isolation | no unknown past a clamp with the south row unknown | pass on the twelfth pass's routed top: 1,214 clamp outputs defined, north ports pass 16 frames each; the clamp check finds each of the 1,208 south tile outputs on the A pin of its own clamp cell | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
+| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, fed where the top's grid reaches it: the own maps give VDD 0.227% and VSS 0.230% at 21.83 mW, and sign-off's ir passes (VDD 0.17%, VSS 0.19%); top, routed: the own maps give VDD 1.457%, VDD_SW 1.686% and VSS 1.543%, and sign-off's ir passes | twelfth pass, release run (`runs/twelfth_pass.rst`), `make ir-tile ir-top` |
 
 ## Sign-off
 
-Both levels' sign-off ran in the tenth pass's release run, on the
-databases that run built (`runs/tenth_pass.rst`):
+Both levels' sign-off ran in the twelfth pass's release run, on the
+databases that run built from the RTL of `132f824` (`runs/twelfth_pass.rst`):
 `signoff run signoff/vwr_tile.toml -j 4`, every check in `func` and
 `shift` at SS, TT and FF, and `signoff run signoff/vwr_top.toml -j 11`,
 every check in `func`, `func_iso` and `shift` at SS, TT and FF. The tile's
-verdict was SIGNOFF OPEN with 20 checks passed, every other check open on
-its pending row. The top's was SIGNOFF FAIL with 21 checks passed: lvs
-failed only because its pending row had nothing left to cover, and is
-removed; every other failing check is open on its row. lock is not
-applicable in the clone, which has no locked limits beside it; `signoff
-lock` in the working checkout gives LOCK PASS.
+verdict was SIGNOFF FAIL with 21 checks passed: ir and electrical failed
+only because their pending rows had nothing left to cover, and are
+removed, and slack is open. The top's was SIGNOFF FAIL with 22 checks
+passed: routing failed only on its stale pending row, now removed, and
+every other failing check is open on its row. lock is not applicable in
+the clone, which has no locked limits beside it.
 
-The second release run's tile (`73079db`, `runs/tenth_pass.rst`),
-synthesized from the same sources to the same cells under other net names
-and so laid out otherwise, gave SIGNOFF FAIL with 19 checks passed: its
-routing, drc, lvs and electrical checks pass (they failed only on the rows
-written for the first run's tile, now removed), and slack fails by 8.1 ps
-at SS in `func` on 8 endpoints from the input `cfg_addr[1]`, with hold met.
-The tile rows of `signoff/pending` follow that tile.
-
-| check | tile (tenth pass, release run) | top (tenth pass, release run) |
+| check | tile (twelfth pass, release run) | top (twelfth pass, release run) |
 |---|---|---|
 | lock | see above | see above |
 | design | pass | pass |
-| bench, coverage | pass (14 of 14) | pass (16 of 16; 98.6% of lines, 97.7% of branches) |
-| mutants | pass | pass (96.7%, 85% in control) |
+| bench, coverage | pass (14 of 14) | pass (16 of 16) |
+| mutants | pass; survivors 13, 26, 91, 95 | pass; survivors 4, 97, 106, 108 |
 | size, structure, placement, grid | pass | pass |
 | crossings | pass | pass |
 | equiv | pass | pass (6 of 6), with the tiles' `scan_in` pins held at 0 |
 | gatesim | pass (22 of 22) | pass (24 of 24) |
 | rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
-| lvs | open: 1 short from the ECO stage's route, joining four signal nets at (29.0, 64.0) um in the pack region | pass (failed only on its stale row, now removed) |
-| routing | open: 18 markers, 17 of them within 1.3 um of (28.9, 64.1) um on the pack fence's north edge, 3 of them shorts | open: 1 marker, metal spacing between VSS and an allocator net on M3 |
-| drc | open: 4 markers at the same spot (M5.S.2, V4 and V5 spacing), 36 of 162 windows drawn | pass: no judged marker in 435 of 2,175 windows |
-| slack | pass: setup +9.1 ps, hold +5.9 ps at every corner in both modes | open: setup -184.1 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -38.8 ps at SS; hold -13.7 ps at FF in `func`, -11.1 ps in `func_iso` and -17.1 ps in `shift`, the worst paths from input ports, most into the tiles |
-| electrical | open: 6 pins over the slew limit at SS on one net, worst 0.3859 ns; the scan enable pins pass | open: 109 pins over the slew limit at SS, worst 0.7306 ns on the far loads of two allocator nets whose drivers the ECO stage sized up to INVx8 while they stayed over, the rest output select inputs and buffers up to 0.386 ns; 1 output over its capacitance limit; the scan enable pins pass |
-| clocks | pass | open: clock slew 66.6 ps at TT on one register clock pin; port skew 63.1 ps at SS against 47.05 ps on the config decoder's registers |
-| power | pass: 8.67 mW at TT | pass: 89.88 mW at TT, each tile at 8.669 mW |
-| ir | pass | pass: VDD 1.329%, VDD_SW 0.77%, VSS 0.803% |
+| lvs, routing, drc | pass | pass (drc: no judged marker in 435 of 2,175 windows) |
+| slack | open: setup -10.8 ps at SS in `func` on 49 endpoints from `phy_tx_ready` into the tx data registers; hold +7.7 ps | open: setup -203.4 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -26.0 ps at SS; hold -17.1 ps at FF in `func`, -14.7 ps in `func_iso` and -22.0 ps at SS in `shift`, every worst path from an input port into a tile |
+| electrical | pass | open: 102 pins over the slew limit at SS (worst 0.4881 ns), 3 outputs over their capacitance limit |
+| clocks | pass | open: clock slew 71.6 ps at TT on 5 register clock pins of the config decoder; port skew 64.5 ps at SS against 47.05 ps (`u_config.cfg_wdata[7]`) |
+| power | pass: 8.75 mW at TT | pass: 93.5 mW at TT, each tile at 8.754 mW |
+| ir | pass | pass |
 | corners, parasitics | pass | pass |
 | sdc, constrained, exceptions | pass | pass |
 | macros | not applicable | pass |
-| levels | not applicable | open: the tile's own sign-off is open |
+| levels | not applicable | open: the tile's own sign-off fails |
 | goals | not applicable | pass |
 | record | open: no `runs/signoff.csv` row yet | open: the same |
 | frozen, antenna, rebuilt, faults | not applicable (nothing frozen or listed, no antenna rules) | not applicable |
 
 Every open check is a row in `signoff/pending` with its figure and cause.
-Flat timing of the release run's routed top (`make flat-timing`, each tile
-copy with its own wires) gives setup -184.1 ps and hold -22.7 ps at SS in
-`func`, +42.4 ps and -30.4 ps at TT, +84.4 ps and -43.3 ps at FF, and
-`func_iso` within 0.7 ps of those. Its worst hold path runs from tile 2's
-crossbar output register into input 2's FIFO count, clocked 144 ps later
-at FF; sign-off, which times the tiles through their views, gives -13.7 ps
-there.
+Flat timing of the routed top (`make flat-timing`, each tile copy with its
+own wires) gives setup -203.4 ps and hold -37.5 ps at SS in `func`, +9.5 ps
+and -36.8 ps at TT, +37.5 ps and -44.8 ps at FF, and `func_iso` within
+15.7 ps of those.
 
 ## make signoff
 
-Since `bcd5612` a stage runs again only when the content of its sources
-changes, so a release run can go on in a later session over a kept build
-folder. Since `10a867d` the top's synthesis runs beside the tile's layout,
-and the top's own checks beside its sign-off.
+A stage runs again only when the content of its sources changes, so a
+release run can go on in a later session over a kept build folder. The
+top's synthesis runs beside the tile's layout, and the top's own checks
+beside its sign-off.
 
-The tenth pass's release run is `make signoff` in a clean clone of
-`10a867d` with an empty build folder, started at 01:28 UTC on 2026-12-23
-(`runs/tenth_pass.rst`). The tile took 80 minutes from synthesis to GDS,
-and its sign-off (35 minutes on 4 cores), scan shift and floorplan check
-ran beside the top's layout. The top took 3 h 43 min from its scan stage
-to GDS against the routed tile's views. The run was stopped at 07:20 UTC
-during the top's sign-off, at the end of its first session. The same
-command over the same build folder, in the same clone pulled to `af0e30d`
-(no stage source changed), ran again from 07:42: no stage ran again, and
-both sign-offs and every own check ran to their end by 10:42 UTC. So both
-levels have their routed database and GDS from `make signoff`, and every
-check of both sign-offs and every own check reported on them.
+The twelfth pass's release run is `make signoff` in a clean clone of
+`132f824` with an empty build folder, started at 05:38 UTC on 2026-12-24
+(`runs/twelfth_pass.rst`). The tile's ECO stage was stopped during its
+route at a session's end. That route was run again in a session of its
+own from the stage's edited database, with the stage's own script, and
+the same command over the same folder then went on at 08:10: the tile's
+views, its sign-off (24 minutes on 4 cores), scan shift and floorplan
+check, and beside them the top from its scan stage to GDS (08:13 to
+11:09), then the top's sign-off (2 h 22 min on 11 cores) beside the
+top's own checks, all to their end by 13:31 UTC.
 
 | step | outcome |
 |---|---|
-| tile synthesis, top synthesis, tile to GDS, tile views | passed in the first run; nothing to do in the second |
-| tile sign-off | SIGNOFF OPEN, 20 checks passed, every other open on its pending row (second run; the first gave SIGNOFF FAIL on the slack and clocks rows, which had nothing left to cover and are removed) |
-| scan shift, tile; tile floorplan, pins, chains and SLVT share | passed in both runs: 4 of 4 chains; 60.4% of the core, SLVT 1.4% |
-| top to GDS | passed: 3 h 43 min against the routed tile's views; after its ECO stage the flow reads setup -184.1 ps and hold -14.7 ps, with 1 router marker |
-| top sign-off | SIGNOFF FAIL, 21 checks passed, 2 h 27 min on 11 cores; lvs failed only on its stale pending row (removed), every other failing check is open on its row |
-| scan shift, top; four-state reset; isolation of the final top netlist | passed in both runs: 32 of 32 chains; no control output unknown; 1,227 clamp outputs defined |
-| flat timing | ran in all six sessions: `func` at SS setup -184.1 ps and hold -22.7 ps, at TT +42.4 ps and -30.4 ps, at FF +84.4 ps and -43.3 ps; `func_iso` within 0.7 ps of those |
-| IR maps, tile | passed: VDD 0.261%, VSS 0.280% against 0.3% |
-| IR maps, top | passed: VDD 1.900%, VDD_SW 1.671%, VSS 1.529% against 2.1% |
+| tile synthesis, top synthesis, tile to GDS, tile views | passed |
+| tile sign-off | SIGNOFF FAIL, 21 checks passed; slack open, ir and electrical failed only on their stale rows (removed) |
+| scan shift, tile; tile floorplan, pins, chains and SLVT share | passed: 4 of 4 chains; 61.3% of the core, SLVT 0.8% |
+| top to GDS | passed: 2 h 56 min against the routed tile's views; after its ECO stage the flow reads setup -203.4 ps and hold -27.7 ps, with no router marker |
+| top sign-off | SIGNOFF FAIL, 22 checks passed; routing failed only on its stale row (removed), every other failing check is open on its row |
+| scan shift, top; four-state reset; isolation and clamp check of the final top netlist | passed: 32 of 32 chains; no control output unknown; 1,214 clamp outputs defined; 1,208 south tile outputs each on its own clamp |
+| flat timing | `func` at SS setup -203.4 ps and hold -37.5 ps, at TT +9.5 ps and -36.8 ps, at FF +37.5 ps and -44.8 ps |
+| IR maps, tile | passed: VDD 0.227%, VSS 0.230% against 0.3% |
+| IR maps, top | passed: VDD 1.457%, VDD_SW 1.686%, VSS 1.543% against 2.1% |
 
 The step summary lists a step as passed when its command ends without an
 error; `signoff run` ends so on an open or failing verdict, and the flat
 timing step reports its slacks without judging them, so the verdicts and
 figures above are read from each step's output.
 
-Before, the last `make signoff` as one command was the release run of the
-second pass, in a clean clone of `9e1e304` (`runs/tile_second_pass.rst`);
-the third to ninth passes ran its steps by hand.
-
-A second release run, from `73079db` (the ECO stage's route with up to 31
-passes at both levels), was started in another clean clone at 09:22 UTC on
-2026-12-23. Its tile's ECO route was stopped by the kernel's out-of-memory
-killer while the first run's top sign-off and IR maps ran beside it; it
-was started again at 10:46 over the same folder, built the tile to GDS and
-ran its sign-off and own checks (next section), and was stopped at 12:05
-during the top's clock tree, since `1051350` changes both levels' ECO
-stage.
+The RTL of `0f6b954` (section Changed in the twelfth pass) changes both
+levels, so its release run starts again from synthesis.
 
 ## RTL freeze
 
@@ -475,49 +447,69 @@ setup -24.6 ps on `xbar_in_credit_valid`, ir 0.385% on VDD and 9 pins at
 0.3257 ns against the 0.32 ns slew limit, each now a pending row) and
 placed the top, whose worst paths (-242.5 ps) were the reset pins taken to
 the tiles without a register. The reset mend was then done again without
-them (`132f824`), so the release run of that commit, started at 05:38 UTC
-on 2026-12-24 in a clean clone, builds both levels anew. Its tile reached
-the ECO stage in this session: -1.3 ps at global route with the tx path met,
-7 router markers, -0.3 ps and hold -2.9 ps routed and extracted, +0.9 ps and
-+2.4 ps by the stage's estimate after its edits, its route then running.
+them (`132f824`), and the twelfth pass's release run laid out and signed
+off both levels of that commit (sections Targets and results and Sign-off).
+
+## Changed in the twelfth pass
+
+Two faults of a south-row reset alone in mid-traffic were mended
+(`0f6b954`), each with a bench test that fails on the RTL before it:
+
+- A reset of one edge on `pwr_south_rst_n` gave a one-cycle absent flag,
+  shorter than the path of a word that an output granted from a south
+  input before the input's FIFO was reset. A north window wrote that word,
+  read it as a header and waited in a stale discard for words that never
+  came, which stopped the router. The absent flag now stays set for one
+  cycle after the crossbar's south reset ends.
+- A north window whose table lists only south sources skipped every entry
+  while they were away and raised its expected tag at each pass, so after
+  the rejoin it discarded every returning frame as stale. While every
+  source that a table lists is gone, a pass now keeps the expected tag and
+  leaves the window not synchronized at entry 0, and the window takes its
+  tag from the first returning frame.
+
+The interface specification states both rules (sections Reorder window and
+Switched domain). The tile's flow also times `phy_tx_ready` 20 ps later than
+its SDC in every stage (`70f47bd`), so that repair works on the path that
+sign-off found 10.4 ps later than the flow. Both levels need a new layout,
+which had not finished when this was written.
 
 ## Open items
 
-- Top setup: -184.1 ps at SS in `func` and `func_iso` by sign-off on the
-  release run's top, met at TT and FF. The worst paths run from the
+- Top setup: -203.4 ps at SS in `func` and `func_iso` by sign-off on the
+  twelfth pass's top (2,759 of 19,278 endpoints in `func`), met at TT and
+  FF; -184.1 ps in the tenth pass. The worst paths run from the
   request state in one spine column (output-stalled and head-advanced
   flags, credit counters, discard flags) across the spine through another
   column's grant into that column's input head select. With ideal clocks
   the data paths of the ninth pass's top miss by 116.2 ps, and the tree
   adds about 80 ps. Two RTL remedies are open, each with the setup split
-  of `runs/tenth_pass.rst` as its reason; no RTL changed in the tenth
-  pass. The request state registered in each column a cycle later is a
-  register inside the loop, which by the plan's loop rules deepens the
-  input FIFO and the reorder window by a word; the latency (19 cycles
-  against 24) has room for one. A copy in every column of each register
-  that a grant reads (head valid, destination and key of every input,
-  credit flags, stalled and advanced flags), loaded from the same next
-  value as the original, after the source column's own grant and late
-  select, adds no cycle: each grant then reads its own column's registers
-  only, and the crossing moves behind the grant, to the copies' inputs. On
-  the worst path of the ninth pass's top that takes the grant's fan-out
-  buffers and the head select (197 ps) out of the crossing's cycle and puts
-  the late select in; the copies cost about 1,300 registers and a set of
-  order comparators in each column.
-- Top hold: -13.7 ps at FF in `func`, -11.1 ps in `func_iso`, -17.1 ps
-  in `shift` by sign-off, the worst paths of each corner from input ports, most
-  into the tiles (`phy3_rx_data[18]`, `phy0_tx_ready`); flat timing gives -43.3 ps at
-  FF, from a tile's crossbar output register into input 2's FIFO count,
-  whose clock comes 144 ps after the tile's there.
-- Top output setup: -38.8 ps at SS on 8 of 1,040 outputs
-  (`u_tile_7/phy_tx_valid` to `phy7_tx_valid`).
-- Top slew: 109 pins over the limit at SS, worst 0.7306 ns on the far
-  loads of two allocator nets whose drivers the ECO stage sized up to
-  INVx8 while the wire set the loads' slew; the slew edits then buffered
-  a net only once its driver was the strongest of its kind, which four
-  rounds did not reach (changed in `1051350`, not yet signed off). One output is over its capacitance limit. Top clocks: one
-  register clock pin at 66.6 ps against 60, and the config decoder's port
-  registers skewed by 63.1 ps against 47.05.
+  of `runs/tenth_pass.rst` as its reason. The request state registered in
+  each column a cycle later is a register inside the loop, which by the
+  plan's loop rules deepens the input FIFO and the reorder window by a
+  word; the latency (19 cycles against 24) has room for one. A copy in
+  every column of each register that a grant reads (head valid,
+  destination and key of every input, credit flags, stalled and advanced
+  flags), loaded from the same next value as the original, after the
+  source column's own grant and late select, adds no cycle: each grant
+  then reads its own column's registers only, and the crossing moves
+  behind the grant, to the copies' inputs. On the worst path of the ninth
+  pass's top that takes the grant's fan-out buffers and the head select
+  (197 ps) out of the crossing's cycle and puts the late select in; the
+  copies cost about 1,300 registers and a set of order comparators in each
+  column.
+- Top hold (twelfth pass): -17.1 ps at FF in `func` (495 endpoints),
+  -14.7 ps in `func_iso` and -22.0 ps at SS in `shift` by sign-off, every
+  worst path from an input port into a tile (`phy0_rx_data[47]`,
+  `phy0_tx_ready`); flat timing gives -44.8 ps at FF. The ECO stage's
+  hold buffers left 563 endpoints whose setup slack was under 25 ps.
+- Top output setup: -26.0 ps at SS on 79 outputs, the column-3 PHY-side
+  clamp enable (an INVx4 and a BUFx6f with 33 loads) into `phy7_tx_data`.
+- Top slew and clocks (twelfth pass): 102 pins over the slew limit at SS,
+  worst 0.4881 ns on slew buffer inputs, and 3 outputs over their
+  capacitance limit in the allocator; clock slew 71.6 ps at TT on 5 of the
+  config decoder's register clock pins against 60 ps, and the decoder's
+  port registers skewed by 64.5 ps against 47.05 ps.
 - Tile (twelfth pass, `132f824`): sign-off passes everything but the rtl
   check and setup, -10.8 ps at SS on 49 endpoints, all from `phy_tx_ready`
   into the tx data registers. The flow's own timing read -0.4 ps there,
@@ -527,9 +519,9 @@ the ECO stage in this session: -1.3 ps at global route with the tx path met,
   loads. The tx data registers are clocked at 267 to 300 ps (late
   arrivals at SS) against a median of 287 ps over all registers, not 77 ps
   early as the eleventh pass's first tile read. The tx outputs keep 32.4
-  ps of setup and the input's hold 44.7 ps at SS (FF not read), so the next
-  tile layout can split that load, give the flow a margin of the 10 ps on
-  this input, or delay the tx registers' clock branch by about 15 ps.
+  ps of setup and the input's hold 44.7 ps at SS (FF not read). The
+  tile's flow now times this input 20 ps later than its SDC (`70f47bd`),
+  which no finished layout has yet used.
 - The tile's synthesis is not repeatable across clean clones: the two
   release runs' netlists have the same 39,532 cells under other net names
   and connections, and their layouts differ (setup after the ECO stage
@@ -541,13 +533,13 @@ the ECO stage in this session: -1.3 ps at global route with the tx path met,
   inverse of its RTL register; the mapping that stores true values passes
   the check but leaves the tile unroutable at its frozen outline
   (`runs/third_pass.rst`).
-- The top's own IR map of VDD passes at 1.900% on the release run's top,
-  0.2 points under the target, where the ninth pass's top gave 2.957%
-  with the same grid; the worst drop lies along the south edge in both,
-  and the cause of the difference was not analyzed.
+- The top's own IR maps pass on the twelfth pass's top (VDD 1.457%,
+  VDD_SW 1.686%, VSS 1.543%), where the tenth pass's gave VDD 1.900% and
+  the ninth pass's 2.957% with the same grid; the worst drop lies along the
+  south edge, and the cause of the spread was not analyzed.
 - The top's global route ends with overflow on the nets that cross the
-  south tiles (1,208 in the tenth pass), counted before the stage moves
-  their guides to M7.
+  south tiles (755 in the twelfth pass, 1,208 in the tenth), counted
+  before the stage moves their guides to M7.
 - No `runs/signoff.csv` row is recorded at either level, since no layout
   yet has figures meant to hold.
 - At the edge at which a power-down closes the south clamps, a south tile
