@@ -44,6 +44,8 @@ PIPELINE := pipeline.m
 ABSENT := ABSENCE=true CYCLES=3 FIRST_LOW=1 SECOND_LOW=2 LENGTH_LAST=1
 START := BRING_UP=true CYCLES=3 LATE_LAST=1
 AHEAD := SKIP_CYCLE=true CYCLES=3 LATE_LAST=1
+RETURN := REJOIN_AFTER_SENT=true LONG_ABSENCE=true
+SOUTH_ONLY := a window that lists only the south source releases its frames from the rejoin on
 
 $(eval $(call run,messages_any,$(MESSAGES),,pass))
 $(eval $(call run,messages_key_order,$(MESSAGES),KEY_ORDER=true,pass))
@@ -53,6 +55,10 @@ $(eval $(call run,messages_absent_as_written,$(MESSAGES),$(ABSENT) PROGRESS=fals
 $(eval $(call run,messages_absent_heard_only,$(MESSAGES),$(ABSENT) PROGRESS=false STALE_ANY_QUEUE=false,deadlock))
 $(eval $(call run,messages_absent_stale_only,$(MESSAGES),$(ABSENT) PROGRESS=false HOLD_UNTIL_HEARD=false,deadlock))
 $(eval $(call run,messages_absent_progress_no_hold,$(MESSAGES),$(ABSENT) HOLD_UNTIL_HEARD=false,pass))
+$(eval $(call run,messages_absent_gone_table,$(MESSAGES),$(ABSENT) $(RETURN) GONE_TABLE=true,pass))
+$(eval $(call run,messages_absent_tag_runs_ahead,$(MESSAGES),$(ABSENT) $(RETURN),$(SOUTH_ONLY)))
+$(eval $(call run,messages_absent_gone_table_short,$(MESSAGES),$(ABSENT) REJOIN_AFTER_SENT=true GONE_TABLE=true,$(SOUTH_ONLY)))
+$(eval $(call run,messages_absent_gone_table_resent,$(MESSAGES),$(ABSENT) LONG_ABSENCE=true GONE_TABLE=true,frame released twice))
 $(eval $(call run,messages_bring_up,$(MESSAGES),$(START),pass))
 $(eval $(call run,messages_bring_up_heard_by_word,$(MESSAGES),$(START) HEARD_AT_COMMIT=false,entry skipped while its source was present throughout))
 $(eval $(call run,messages_skip,$(MESSAGES),$(AHEAD),pass))

@@ -28,6 +28,9 @@ const
   PROGRESS : true;
   PROGRESS_EQUAL_SKIPS : false;
   LATE_LAST : 0;
+  GONE_TABLE : false;
+  REJOIN_AFTER_SENT : false;
+  LONG_ABSENCE : false;
 
 type
   src_t : 0..NSRC-1;
@@ -69,6 +72,8 @@ var
   absent : array [src_t] of boolean;
   went_absent : boolean;
   rejoined : boolean;
+  south_left : 0..CYCLES;
+  rejoin_seg : seg_t;
   skip_done : boolean;
   skip_src : src_t;
   skip_seg : seg_t;
@@ -95,6 +100,7 @@ var
   open_src : array [dst_t] of src_t;
   open_word : array [dst_t] of word_t;
   heard : array [dst_t] of array [src_t] of boolean;
+  synchronized : array [dst_t] of boolean;
 
   any_released : array [dst_t] of boolean;
   last_tag : array [dst_t] of tag_t;
@@ -231,6 +237,41 @@ begin
   error "entry lists no frame of the plan";
 end;
 
+-- gone tables
+
+function gone(d : dst_t; s : src_t) : boolean;
+begin
+  return absent[s] | (HOLD_UNTIL_HEARD & !heard[d][s]);
+end;
+
+function table_gone(d : dst_t) : boolean;
+begin
+  if !rx_table[active[d]][d][0].valid then return false; endif;
+  for n : 0..NENT-1 do
+    if rx_table[active[d]][d][n].valid & !gone(d, rx_table[active[d]][d][n].src) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- a window that is not synchronized waits at entry 0 while its table is gone
+function parked(d : dst_t) : boolean;
+begin
+  return GONE_TABLE & !synchronized[d] & entry[d] = 0 & table_gone(d);
+end;
+
+function south_only(c : cfg_t; d : dst_t) : boolean;
+begin
+  if !rx_table[c][d][0].valid then return false; endif;
+  for n : 0..NENT-1 do
+    if rx_table[c][d][n].valid & rx_table[c][d][n].src != SOUTH then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
 -- crossbar and queues
 
 function eligible(d : dst_t; s : src_t) : boolean;
@@ -328,6 +369,12 @@ begin
     "entry skipped while its source was present throughout";
   missed[s][seg][entry_frame(d)] := true;
   entry[d] := entry[d] + 1;
+
+  -- a pass that skips its last entry over a gone table keeps T
+  if GONE_TABLE & !entry_valid(d) & table_gone(d) then
+    entry[d] := 0;
+    synchronized[d] := false;
+  endif;
 end;
 
 -- start states: slot plans and frame lengths
@@ -392,6 +439,8 @@ begin
   endfor;
   went_absent := false;
   rejoined := false;
+  undefine south_left;
+  undefine rejoin_seg;
   skip_done := false;
   undefine skip_src;
   undefine skip_seg;
@@ -408,6 +457,7 @@ begin
     entry[d] := 0;
     active[d] := 0;
     mode[d] := WAITING;
+    synchronized[d] := true;
     undefine open_src[d];
     undefine open_word[d];
     any_released[d] := false;
@@ -506,7 +556,7 @@ begin
 end;
 
 rule "skip absent source"
-  mode[d] = WAITING & entry_valid(d) & absent[entry_src(d)]
+  mode[d] = WAITING & entry_valid(d) & absent[entry_src(d)] & !parked(d)
 ==>
 begin
   skip_entry(d);
@@ -515,7 +565,7 @@ end;
 rule "skip unheard source"
   HOLD_UNTIL_HEARD & mode[d] = WAITING & entry_valid(d) &
   !absent[entry_src(d)] & !heard[d][entry_src(d)] &
-  queue_count[d][entry_src(d)] = 0
+  queue_count[d][entry_src(d)] = 0 & !parked(d)
 ==>
 begin
   skip_entry(d);
@@ -525,7 +575,7 @@ end;
 -- frame, so the window may skip on any head key that the source has shown
 -- since it was last absent
 rule "skip on progress word"
-  PROGRESS & mode[d] = WAITING & entry_valid(d) & !absent[entry_src(d)] &
+  PROGRESS & synchronized[d] & mode[d] = WAITING & entry_valid(d) & !absent[entry_src(d)] &
   queue_count[d][entry_src(d)] = 0 & head_seen[entry_src(d)] &
   (key_less(expected[d], entry_slot(d), entry_src(d),
             seg_tag(head_seg[entry_src(d)]),
@@ -554,7 +604,19 @@ begin
   assert w.idx = 0 "window found a non-header word at the head of a queue";
   t := word_tag(w);
   p := word_slot(s, w);
-  if t = expected[d] & p = entry_slot(d) then
+  if !synchronized[d] then
+    -- before synchronization only the slot counts, and T comes from the frame
+    if p = entry_slot(d) then
+      expected[d] := t;
+      synchronized[d] := true;
+      mode[d] := RELEASING;
+    else
+      assert went_absent & s = SOUTH "stale frame from a source that was present throughout";
+      mode[d] := DISCARDING;
+    endif;
+    open_src[d] := s;
+    open_word[d] := w;
+  elsif t = expected[d] & p = entry_slot(d) then
     mode[d] := RELEASING;
     open_src[d] := s;
     open_word[d] := w;
@@ -572,7 +634,7 @@ end;
 -- input fifo, so it is discarded while the window waits
 ruleset r : src_t do
 rule "discard passed frame of another source"
-  STALE_ANY_QUEUE & mode[d] = WAITING & entry_valid(d) & r != entry_src(d) &
+  STALE_ANY_QUEUE & synchronized[d] & mode[d] = WAITING & entry_valid(d) & r != entry_src(d) &
   queue_count[d][r] > 0 &
   key_less(word_tag(queue[d][r][0]), word_slot(r, queue[d][r][0]), r,
            expected[d], entry_slot(d), entry_src(d))
@@ -638,10 +700,30 @@ endruleset;
 
 -- south source leaves once and may rejoin
 
+-- every window whose table is gone has ended its pass
+function windows_at_rest() : boolean;
+begin
+  for d : dst_t do
+    if table_gone(d) & mode[d] != FINISHED & !parked(d) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
 rule "south absent"
   ABSENCE & !went_absent
 ==>
 begin
+  if REJOIN_AFTER_SENT then
+    if send_done[SOUTH] then
+      south_left := CYCLES;
+    elsif send_frame[SOUTH] = 0 & send_idx[SOUTH] = 0 then
+      south_left := send_seg[SOUTH];
+    else
+      south_left := send_seg[SOUTH] + 1;
+    endif;
+  endif;
   absent[SOUTH] := true;
   went_absent := true;
   send_done[SOUTH] := true;
@@ -668,11 +750,16 @@ end;
 
 ruleset t : 0..CYCLES-1 do
 rule "south rejoins"
-  absent[SOUTH] & !rejoined & (!BRING_UP | t = 1)
+  absent[SOUTH] & !rejoined & (!BRING_UP | t = 1) &
+  (!REJOIN_AFTER_SENT | t >= south_left) & (!LONG_ABSENCE | windows_at_rest())
 ==>
 begin
   absent[SOUTH] := false;
   rejoined := true;
+  if REJOIN_AFTER_SENT then
+    undefine south_left;
+    rejoin_seg := t;
+  endif;
   -- the tile restarts at slot 0 of the cycle that the fpga is in
   send_done[SOUTH] := false;
   send_seg[SOUTH] := t;
@@ -683,10 +770,14 @@ endruleset;
 
 -- end of run
 
+-- a parked window whose sources stay away waits past the end of the run
 function all_finished() : boolean;
 begin
   for d : dst_t do
-    if mode[d] != FINISHED then return false; endif;
+    if mode[d] != FINISHED &
+       !(parked(d) & absent[SOUTH] & REJOIN_AFTER_SENT & south_left = CYCLES) then
+      return false;
+    endif;
   endfor;
   return true;
 end;
@@ -722,3 +813,11 @@ invariant "key order grant is well defined"
     (exists s : src_t do eligible(d, s) endexists) ->
     (exists s : src_t do eligible(d, s) & smallest(d, s) endexists)
   endforall;
+
+invariant "a window that lists only the south source releases its frames from the rejoin on"
+  REJOIN_AFTER_SENT & rejoined & all_finished() ->
+  forall seg : 0..CYCLES-1 do forall f : frame_t do
+    (seg < rejoin_seg | !listed(SOUTH, seg, f) |
+     !south_only(seg_cfg(seg), plan[seg_cfg(seg)][SOUTH].dst[f]) |
+     released[SOUTH][seg][f])
+  endforall endforall;
