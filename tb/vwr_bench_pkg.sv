@@ -190,7 +190,7 @@ package vwr_bench_pkg;
       build_receive(draw, context_select);
     endfunction
 
-    // a window whose list names only south sources would run ahead while they are away
+    // a window whose list names only south sources loses its synchronization while they are away
     function bit north_in_every_list();
       for (int d = 0; d < PORTS; d++) begin
         bit found = 1'b0;
@@ -274,6 +274,8 @@ package vwr_bench_pkg;
     int skipped_stale [PORTS];
     int hedges_seen [PORTS];
     int hedge_errors [PORTS];
+    int passes_ahead [PORTS];
+    int frames_seen [PORTS];
     word_t response_log [PORTS][$];
     int reads_sent [PORTS];
     longint absence_edge = -1000;
@@ -437,6 +439,12 @@ package vwr_bench_pkg;
       skipped[p]++;
       if (frame.joining) skipped_stale[p]++;
       if (frame.crc_error()) skipped_errors[p]++;
+
+      // The design ends its walk over a gone table in the pass of the first frame that it skips.
+      // The model releases at rx, so it may have walked whole passes further.
+      if (!frame.joining && model.gone_pass[p] && key_order(frame.tag, 0, model.gone_tag[p], 0) < 0
+          && int'(16'(model.gone_tag[p] - frame.tag)) > passes_ahead[p])
+        passes_ahead[p] = int'(16'(model.gone_tag[p] - frame.tag));
     endfunction
 
     // closed frames carry no crc of their own, so the field reads 0
@@ -538,6 +546,7 @@ package vwr_bench_pkg;
           return;
         end
         current[p] = model.expected[p].pop_front();
+        frames_seen[p]++;
         if (current[p].hedge) hedges_seen[p]++;
         in_frame[p] = 1'b1;
         word_index[p] = 1;
@@ -600,6 +609,9 @@ package vwr_bench_pkg;
         model.counters[d][STALE_FRAMES] += 16'(skipped_stale[d] - hedges_seen[d]);
         model.counters[d][CRC_ERRORS] += 16'(hedge_errors[d] - skipped_errors[d]);
         model.counters[d][CLOSED_FRAMES] += 16'(seen_closed[d]);
+        model.counters[d][MISSED_FRAMES] -= 16'(passes_ahead[d] * model.gone_entries[d]);
+        model.gone_pass[d] = 1'b0;
+        passes_ahead[d] = 0;
         skipped[d] = 0;
         skipped_errors[d] = 0;
         skipped_stale[d] = 0;
@@ -817,6 +829,7 @@ package vwr_bench_pkg;
         skipped_stale[p] = 0;
         hedges_seen[p] = 0;
         hedge_errors[p] = 0;
+        passes_ahead[p] = 0;
         seen_closed[p] = 0;
         for (int d = 0; d < PORTS; d++) edge_slack[p][d] = 0;
       end
@@ -2030,6 +2043,139 @@ package vwr_bench_pkg;
       for (int delay = 0; delay < 2; delay++) bringup_latency(delay);
     endtask
 
+    // the latest tag that any of the given ports has sent
+    function bit [15:0] latest_tag(bit [PORTS-1:0] ports);
+      bit [15:0] latest = '0;
+      bit found = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p] && model.sent_header[p] && (!found || key_order(latest, 0, model.last_tag[p], 0) < 0)) begin
+          latest = model.last_tag[p];
+          found = 1'b1;
+        end
+      return latest;
+    endfunction
+
+    // The tag at which a window whose sources all left stops: the pass of the last frame that it
+    // released, or the pass after it when that frame belongs to the last entry.
+    function bit [15:0] tag_left(schedule plan, int w);
+      bit [9:0] final_entry = plan.receive[w][plan.receive_count(w) - 1];
+      if (current[w].slot == final_entry[8:4] && current[w].source == final_entry[3:1]) return current[w].tag + 16'd1;
+      return current[w].tag;
+    endfunction
+
+    // The given windows list only south sources. After 300 cycles at full rate the south row is
+    // reset alone for four edges and loses its tables, while the north tables stay. Every FPGA then
+    // holds before tag restart - 1, two after the latest tag sent, the south tiles get their tables
+    // back with a commit at restart, and the south FPGAs start again at slot 0 of restart, source
+    // late_source late_cycles after the others. The windows in first_stale discard the first frame
+    // of that source, whose entry they skip before it is heard.
+    task gone_table_case(schedule plan, bit [PORTS-1:0] windows, int late_source, int late_cycles,
+                         bit [PORTS-1:0] first_stale, string what);
+      bit [15:0] tag = 16'(stimulus.next());
+      bit [15:0] restart;
+      bit [PORTS-1:0] senders = '0;
+      bit [PORTS-1:0] tiles = '0;
+      int sent_earlier [PORTS];
+      int seen_earlier [PORTS];
+      longint released;
+      power_on_cold();
+      for (int p = 0; p < PORTS; p++) begin
+        senders[p] = plan.slot[p][0][1:0] == KIND_HEADER;
+        tiles[p] = senders[p] || plan.receive[p][0][0];
+      end
+      configure(tiles, plan, null, tag);
+      seen_earlier = frames_seen;
+      stream(senders, plan, tag, 1000);
+      ticks(100);
+      mark();
+      ticks(200 + stimulus.below(32));
+      require_rates(senders, 8'h00, 1000, {what, ", before the south reset"});
+      south_pulse(4, released);
+      ticks(40);
+      mark();
+      ticks(60 + stimulus.below(101));
+      require_rates(senders & NORTH, 8'h00, 1000, {what, ", north row after the south reset"});
+
+      // every FPGA holds, and the frames that the reset cut short are settled
+      for (int p = 0; p < PORTS; p++) feed_left[p] = 0;
+      settle({what, ", held"}, 2000);
+      restart = latest_tag(senders) + 16'd2;
+      check_skips(windows, {what, ", held"});
+
+      // window status before the commit is armed
+      quiet = 1'b1;
+      for (int w = 0; w < PORTS; w++) if (windows[w]) push_read(w, w, ADDR_WINDOW_STATUS);
+      wait_reads(windows, {what, ", window status"});
+      quiet = 1'b0;
+      for (int w = 0; w < PORTS; w++)
+        if (windows[w] && frames_seen[w] == seen_earlier[w]) begin
+          fail($sformatf("%s: window %0d released no frame before the south reset", what, w));
+        end else if (windows[w]) begin
+          bit [31:0] status = response_log[w][response_log[w].size() - 1][31:0];
+          bit [15:0] left = tag_left(plan, w);
+          $display("note: %s: window %0d held at tag %0d, synchronized %0d, restart at tag %0d", what, w,
+                   status[15:0], status[16], restart);
+          if (status[16] || status[15:0] != left || key_order(status[15:0], 0, restart, 0) >= 0)
+            fail($sformatf("%s: window %0d expects tag %0d with synchronized %0d before the commit at tag %0d, expected tag %0d and not synchronized",
+                           what, w, status[15:0], status[16], restart, left));
+        end
+
+      // the south tiles get their tables back
+      for (int t = 4; t < PORTS; t++)
+        if (senders[t]) begin
+          push_tables(t, plan, null, restart);
+          push_read(t, t, ADDR_COMMIT);
+        end
+      wait_reads(senders & SOUTH, {what, ", south tables"});
+
+      // every source starts again, the north ones at the tag before restart
+      for (int w = 0; w < PORTS; w++) begin
+        sent_earlier[w] = 0;
+        for (int s = 4; s < PORTS; s++) sent_earlier[w] += model.sent_to[s][w];
+        seen_earlier[w] = frames_seen[w];
+      end
+      if (late_source >= 0) feed_skew[late_source] = late_cycles;
+      stream(senders & NORTH, plan, restart - 16'd1, 9);
+      stream(senders & SOUTH, plan, restart, 8);
+      settle({what, ", after the rejoin"}, 3000);
+      for (int w = 0; w < PORTS; w++)
+        if (windows[w]) begin
+          int sent = -sent_earlier[w];
+          int wanted;
+          for (int s = 4; s < PORTS; s++) sent += model.sent_to[s][w];
+          wanted = first_stale[w] ? sent - 1 : sent;
+          if (frames_seen[w] - seen_earlier[w] != wanted)
+            fail($sformatf("%s: window %0d released %0d of the %0d frames that the south sources sent it from tag %0d, expected %0d",
+                           what, w, frames_seen[w] - seen_earlier[w], sent, restart, wanted));
+        end
+      check_status(windows, {"after ", what});
+    endtask
+
+    task run_gone_tables();
+      schedule plan = new;
+      feed_flat = 1'b1;
+
+      // port 1 lists source 6 alone, and port 3 its other frame
+      plan.frame(6, 0, 14, 1, 1'b0);
+      plan.frame(6, 16, 14, 3, 1'b1);
+      plan.frame(2, 0, 14, 0, 1'b0);
+      plan.frame(2, 16, 14, 2, 1'b1);
+      plan.build_receive();
+      gone_table_case(plan, 8'h0A, -1, 0, 8'h00, "one entry of one south source");
+
+      // Port 1 lists two entries of source 6 and port 0 one of source 5. Port 3 lists a frame of
+      // each, and source 6, whose entry comes first there, starts 16 cycles late.
+      plan.clear();
+      plan.frame(6, 0, 8, 1, 1'b0);
+      plan.frame(6, 10, 4, 3, 1'b0);
+      plan.frame(6, 16, 14, 1, 1'b1);
+      plan.frame(5, 0, 14, 0, 1'b0);
+      plan.frame(5, 16, 14, 3, 1'b1);
+      plan.frame(2, 0, 30, 2, 1'b1);
+      plan.build_receive();
+      gone_table_case(plan, 8'h0B, 6, 16, 8'h08, "two entries of a south source, two south sources");
+    endtask
+
     // Source 1 leaves out one tag, and port 2 waits at its entry with the queue empty. The next
     // frame of source 1 for port 2 sits behind one for port 3, and port 3 waits for a frame of
     // source 0 that is held behind the one that port 2 keeps in its full queue.
@@ -2118,6 +2264,7 @@ package vwr_bench_pkg;
         skipped_stale[p] = 0;
         hedges_seen[p] = 0;
         hedge_errors[p] = 0;
+        passes_ahead[p] = 0;
         seen_closed[p] = 0;
         hold_exempt[p] = cycle + 3;
         for (int d = 0; d < PORTS; d++) edge_slack[p][d] = 0;
@@ -2250,6 +2397,58 @@ package vwr_bench_pkg;
       end
 
       check_status(ALL, "after pulses");
+    endtask
+
+    // Sources 7 and 2 each send port 1 a 14-word frame at slot 0 and another port one at slot 16, all
+    // of them listed. pwr_south_rst_n is sampled low at one edge, phase cycles after source 7 sent
+    // its header at slot 0, and the north row must keep running while port 1 skips source 7.
+    task south_edge_case(int phase);
+      schedule plan = new;
+      // A flat data word read as a header holds tag 0 or 0xFFFF, both before this tag, so a word of
+      // source 7 that slipped past the reset would hold its window in a stale discard.
+      bit [15:0] tag = 16'h0100 + 16'(stimulus.below(16'h6000));
+      string what = $sformatf("one-edge south reset %0d cycles into the cycle of source 7", phase);
+      longint released;
+      int earlier_errors;
+      global_reset(4);
+      plan.frame(7, 0, 14, 1, 1'b0);
+      plan.frame(7, 16, 14, 0, 1'b1);
+      plan.frame(2, 0, 14, 1, 1'b0);
+      plan.frame(2, 16, 14, 3, 1'b1);
+      plan.build_receive();
+      configure(8'h8F, plan, null, tag);
+      stream(8'h84, plan, tag, 1000);
+      ticks(32);
+      mark();
+
+      // the phase counts from the header at slot 0
+      while (model.last_slot[7] == 0) tick();
+      while (model.last_slot[7] != 0) tick();
+      ticks(phase);
+      require_rates(8'h84, 8'h02, 1000, {what, ", before it"});
+      south_pulse(1, released);
+
+      // port 2 sends 16 words to each of ports 1 and 3 in every 32 cycles, and its feed ends after
+      // the measurement
+      ticks(32);
+      mark();
+      feed_left[2] = 3;
+      ticks(96);
+      earlier_errors = errors;
+      require_rates(8'h04, 8'h00, 1000, what);
+      require_rates(8'h00, 8'h0A, 500, what);
+
+      // a stopped router answers no read, and the next case starts from a global reset
+      if (errors != earlier_errors) return;
+      settle(what, 2000);
+      check_skips(8'h02, {"after the ", what});
+    endtask
+
+    // eight phases four cycles apart, from a first one drawn for the seed
+    task run_south_edges();
+      int first = stimulus.below(4);
+      feed_flat = 1'b1;
+      for (int k = 0; k < 8; k++) south_edge_case(first + 4 * k);
     endtask
 
     // configuration traffic of other ports
@@ -2466,10 +2665,12 @@ package vwr_bench_pkg;
         "absence": begin
           run_absence();
           run_bringup();
+          run_gone_tables();
         end
         "resets": begin
           run_resets();
           run_pulses();
+          run_south_edges();
         end
         "commit": begin
           run_commit();

@@ -257,6 +257,11 @@ package vwr_ref_pkg;
     bit absent [PORTS];
     bit in_reset [PORTS];
 
+    // the last pass that each window ended over a gone table, and the entries of that table
+    bit gone_pass [PORTS];
+    bit [15:0] gone_tag [PORTS];
+    int gone_entries [PORTS];
+
     // a source that was absent takes part again from its first header at each window
     localparam int JOIN_SPAN = 64;
     localparam int JOIN_MARGIN = 24;
@@ -316,6 +321,7 @@ package vwr_ref_pkg;
       synced[t] = 1'b0;
       expected_tag[t] = '0;
       entry[t] = 0;
+      gone_pass[t] = 1'b0;
       for (int s = 0; s < PORTS; s++) queues[t * PORTS + s].delete();
       for (int c = 0; c < 2; c++) begin
         unpack_open[t][c] = 0;
@@ -601,6 +607,23 @@ package vwr_ref_pkg;
       for (int s = 0; s < PORTS; s++) if (!absent[s]) joined[d][s] = 1'b1;
     endfunction
 
+    function bit source_gone(int d, int s);
+      return absent[s] || !joined[d][s];
+    endfunction
+
+    function int table_entries(int d);
+      int count = 0;
+      while (count < SLOTS && receive_active[d][count][0]) count++;
+      return count;
+    endfunction
+
+    // every source that the table lists up to its first invalid entry is gone
+    function bit table_gone(int d);
+      for (int i = 0; i < SLOTS && receive_active[d][i][0]; i++)
+        if (!source_gone(d, receive_active[d][i][3:1])) return 1'b0;
+      return 1'b1;
+    endfunction
+
     function void window_step(int d);
       if (in_reset[d]) return;
       forever begin
@@ -616,16 +639,29 @@ package vwr_ref_pkg;
         end
         if (entry[d] == SLOTS || !receive_active[d][entry[d]][0]) begin
           if (entry[d] == 0) return;
-          expected_tag[d] += 16'd1;
           entry[d] = 0;
+
+          // a pass over a gone table keeps its tag and leaves the window waiting at entry 0
+          if (table_gone(d)) begin
+            synced[d] = 1'b0;
+            gone_pass[d] = 1'b1;
+            gone_tag[d] = expected_tag[d];
+            gone_entries[d] = table_entries(d);
+            continue;
+          end
+          expected_tag[d] += 16'd1;
           if (receive_pending[d] && expected_tag[d] == commit_tag[d]) commit_receive(d);
           continue;
         end
+        if (!synced[d] && entry[d] == 0 && table_gone(d)) return;
         listed = receive_active[d][entry[d]];
         s = listed[3:1];
         slot = listed[8:4];
+
+        // the design emptied the queue when its source went absent
+        if (source_gone(d, s)) queues[d * PORTS + s].delete();
         if (queues[d * PORTS + s].size() == 0) begin
-          if (absent[s] || !joined[d][s]) begin
+          if (source_gone(d, s)) begin
             hedge_t skipped;
             counters[d][MISSED_FRAMES]++;
             if (synced[d] && !absent[s]) begin
