@@ -498,6 +498,16 @@ which had not finished when this was written.
   (197 ps) out of the crossing's cycle and puts the late select in; the
   copies cost about 1,300 registers and a set of order comparators in each
   column.
+  On the twelfth pass's routed top the worst path starts at a free register
+  clocked at 945.9 ps (SS, late) behind the tree builder's eight BUFx16f
+  delay buffers (163 ps) and a leaf of 116.6 ps, and ends at input 0's head
+  register behind its clock gate, at 748.7 ps (early). Measured over the
+  top's registers with late arrivals at SS, the 1,955 free registers have a
+  median of 921.4 ps (866.8 to 974.5 ps), and the medians of the 56 clock
+  gates' registers lie from 858.3 ps (input 0's head gate) to 928.2 ps, so
+  the tree builder balances the gated branches against the free ones only
+  to about 60 ps. Balancing them after the tree would move the loop's
+  registers on both ends of its paths, and was not tried.
 - Top hold (twelfth pass): -17.1 ps at FF in `func` (495 endpoints),
   -14.7 ps in `func_iso` and -22.0 ps at SS in `shift` by sign-off, every
   worst path from an input port into a tile (`phy0_rx_data[47]`,
