@@ -109,9 +109,10 @@ ps, then a NOR2 and an AO21); the tx data registers are still clocked about
 The output ``xbar_in_credit_valid`` misses by 15.3 ps: from
 ``u_window.select[5]`` through the head word's read, the tag compare (an
 XOR and three AND5 cells), the release decision and the credit OR to the
-port's buffer, 579 ps against the 350 ps output budget's 563 ps. The
-eleventh pass's first tile missed the same output by 24.6 ps. The
-gone-table branch adds one term to the decision ahead of the release. The
+port's buffer, 579 ps from the launching clock where the 350 ps output
+budget leaves 564 ps. The eleventh pass's first tile missed the same output
+by 24.6 ps. The gone-table branch adds a term to the release decision;
+whether that term lies on this path was not traced. The
 flow read this output at -10.0 ps after placement and within its own worst
 (-16.7 ps, on the margined input) at the end, so its repair never aimed at
 it. A flow margin on this output, as on the input, is the next step.
