@@ -2068,12 +2068,16 @@ package vwr_bench_pkg;
     // holds before tag restart - 1, two after the latest tag sent, the south tiles get their tables
     // back with a commit at restart, and the south FPGAs start again at slot 0 of restart, source
     // late_source late_cycles after the others. The windows in first_stale discard the first frame
-    // of that source, whose entry they skip before it is heard.
+    // of that source, whose entry they skip before it is heard. A window in loaded takes more words
+    // a tag than its sources can send at full rate, so it is checked at full rate on tx instead of
+    // its sources on rx. The south FPGAs send rejoin_tags tags from restart.
     task gone_table_case(schedule plan, bit [PORTS-1:0] windows, int late_source, int late_cycles,
-                         bit [PORTS-1:0] first_stale, string what);
+                         bit [PORTS-1:0] first_stale, string what, bit [PORTS-1:0] loaded = '0,
+                         int rejoin_tags = 8);
       bit [15:0] tag = 16'(stimulus.next());
       bit [15:0] restart;
       bit [PORTS-1:0] senders = '0;
+      bit [PORTS-1:0] paced = '0;
       bit [PORTS-1:0] tiles = '0;
       int sent_earlier [PORTS];
       int seen_earlier [PORTS];
@@ -2082,6 +2086,8 @@ package vwr_bench_pkg;
       for (int p = 0; p < PORTS; p++) begin
         senders[p] = plan.slot[p][0][1:0] == KIND_HEADER;
         tiles[p] = senders[p] || plan.receive[p][0][0];
+        if (loaded[p])
+          for (int i = 0; i < plan.receive_count(p); i++) paced[plan.receive[p][i][3:1]] = 1'b1;
       end
       configure(tiles, plan, null, tag);
       seen_earlier = frames_seen;
@@ -2089,7 +2095,7 @@ package vwr_bench_pkg;
       ticks(100);
       mark();
       ticks(200 + stimulus.below(32));
-      require_rates(senders, 8'h00, 1000, {what, ", before the south reset"});
+      require_rates(senders & ~paced, loaded, 1000, {what, ", before the south reset"});
       south_pulse(4, released);
       ticks(40);
       mark();
@@ -2136,7 +2142,7 @@ package vwr_bench_pkg;
       end
       if (late_source >= 0) feed_skew[late_source] = late_cycles;
       stream(senders & NORTH, plan, restart - 16'd1, 9);
-      stream(senders & SOUTH, plan, restart, 8);
+      stream(senders & SOUTH, plan, restart, rejoin_tags);
       settle({what, ", after the rejoin"}, 3000);
       for (int w = 0; w < PORTS; w++)
         if (windows[w]) begin
@@ -2174,6 +2180,15 @@ package vwr_bench_pkg;
       plan.frame(2, 0, 30, 2, 1'b1);
       plan.build_receive();
       gone_table_case(plan, 8'h0B, 6, 16, 8'h08, "two entries of a south source, two south sources");
+
+      // Port 1 lists eight one-word frames of each south source, so its table is valid up to
+      // entry 31. It takes 96 words a tag, four times what each source sends in its 24 slots.
+      plan.clear();
+      for (int s = 4; s < PORTS; s++)
+        for (int k = 0; k < 8; k++) plan.frame(s, 3 * k, 1, 1, k == 7);
+      plan.frame(2, 0, 4, 2, 1'b1);
+      plan.build_receive();
+      gone_table_case(plan, 8'h02, -1, 0, 8'h00, "32 entries of four south sources", 8'h02, 3);
     endtask
 
     // Source 1 leaves out one tag, and port 2 waits at its entry with the queue empty. The next

@@ -16,13 +16,25 @@ clamps.
 ## Targets and results
 
 Nothing is signed off. The figures come from the runs named in the last
-column. The tile's and the top's layout and sign-off rows give the twelfth
-pass's release run, which laid out the RTL of `132f824` (the eleventh
-pass's mends, section Changed in the eleventh pass) at both levels and
-signed both off (`runs/twelfth_pass.rst`). The RTL of `0f6b954` adds the
-two south-reset mends (section Changed in the twelfth pass); its layout
-has not finished, so no layout figure below comes from it.
+column. The tile's rows give the thirteenth pass's release run, which laid
+out and signed off the tile of `0f6b954` (the south-reset mends, section
+Changed in the thirteenth pass, with the tile flow of `70f47bd`): SIGNOFF OPEN,
+23 checks passed, output setup -15.3 ps on one output
+(`runs/thirteenth_pass.rst`). The top's rows give the twelfth pass's
+release run of `132f824`, since the top of `0f6b954` had not finished its
+layout and sign-off when this was written; `runs/thirteenth_pass.rst`
+records how far it went.
 
+- **Thirteenth pass, release run**: `make signoff` in a clean clone of
+  `70f47bd`, pulled to `9c05863` (bench, model and records only) before
+  the tile's sign-off: the tile to GDS, its views, `signoff run
+  signoff/vwr_tile.toml -j 4`, `make scan-sim-tile` and `make
+  tile-check`, then the top's layout (`runs/thirteenth_pass.rst`).
+- **Thirteenth pass, function**: the twelve runs with seeds 1 to 12 on the
+  RTL of `0f6b954` and the RTL before it, `signoff run
+  signoff/vwr_top.toml --only lock,design,bench,coverage,mutants -j 4` on a
+  clean clone of `9c05863`, and `make -C model model`
+  (`runs/thirteenth_pass.rst`).
 - **Tenth pass, release run, tile**: `make signoff` in a clean clone of
   `10a867d` with an empty build folder: the tile from synthesis to GDS,
   its views, `signoff run signoff/vwr_tile.toml -j 4`, `make
@@ -116,14 +128,14 @@ it.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, each shown to change no output the specification fixes (`tb/README.rst`); survivor 25 of `f5d9d3b`'s run now has a test | eleventh pass, CI |
 | mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (93.3%, 95%); survivors 12, 26, 91 (`tb/README.rst`) | ninth pass, tile sign-off |
 | coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | eleventh pass, CI |
-| tile setup at placement | within 47 ps of 941 ps | +2.3 ps, hold +1.9 ps | twelfth pass, release run |
-| tile after the clock tree | setup and hold met | setup +0.7 ps, hold +4.9 ps | twelfth pass, release run |
-| tile global route | no overflow | 0 overflow, setup -1.3 ps (TNS -1.3 ps), hold +1.2 ps, 587.6 mm of wire | twelfth pass, release run |
-| tile detailed route | no marker | 7 markers after the router's passes, none after the ECO stage's route; routing, drc and lvs pass by sign-off | twelfth pass, release run |
-| tile timing, routed and extracted | setup and hold met at every corner | by sign-off, setup -10.8 ps at SS in `func` on 49 endpoints, all from `phy_tx_ready` into the tx data registers; hold +7.7 ps. The flow's own after the ECO stage: -0.4 ps and +7.7 ps, its input delays counting from a register 10.4 ps earlier than sign-off's (`runs/twelfth_pass.rst`) | twelfth pass, release run |
-| tile cells | about 27,000 | 40,419 synthesized, 48,750 after the ECO stage with taps, hold and slew buffers | twelfth pass, release run, `make tile-check`, `runs/window_depth.rst` |
-| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 61.3% of the core after the ECO stage | twelfth pass, release run, `make tile-check` |
-| SLVT share | at most 32% at each level | tile 0.8% and top 2.22% after their ECO stages (twelfth pass) | release runs, `make tile-check` and the top's ECO report |
+| tile setup at placement | within 47 ps of 941 ps | -10.0 ps (the output `xbar_in_credit_valid`), hold +1.2 ps | thirteenth pass, release run |
+| tile after the clock tree | setup and hold met | setup -5.6 ps, hold +4.8 ps | thirteenth pass, release run |
+| tile global route | no overflow | 0 overflow, setup -24.8 ps with `phy_tx_ready` timed 20 ps late (TNS -1.15 ns), hold +4.8 ps, 594.4 mm of wire | thirteenth pass, release run |
+| tile detailed route | no marker | no marker after the router's passes (38 min) nor after the ECO stage's route; routing, drc and lvs pass by sign-off | thirteenth pass, release run |
+| tile timing, routed and extracted | setup and hold met at every corner | by sign-off, every register endpoint met at every corner; output setup -15.3 ps at SS in `func` on `xbar_in_credit_valid`, from the window's select register through the release decision; hold +6.1 ps. The `phy_tx_ready` paths, -10.8 ps in the twelfth pass, now meet setup (`runs/thirteenth_pass.rst`) | thirteenth pass, release run |
+| tile cells | about 27,000 | 40,747 synthesized, 48,759 after the ECO stage with taps, hold and slew buffers | thirteenth pass, release run, `make tile-check`, `runs/window_depth.rst` |
+| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 61.3% of the core after the ECO stage | thirteenth pass, release run, `make tile-check` |
+| SLVT share | at most 32% at each level | tile 1.5% after its ECO stage (thirteenth pass); top 2.22% after its ECO stage (twelfth pass) | release runs, `make tile-check` and the top's ECO report |
 | top setup at placement | within 47 ps of 941 ps | -61.5 ps (TNS -33.6 ns), hold -15.9 ps at FF, ideal clocks; worst the column-3 PHY clamp enable into `phy7_tx_data`, then the allocation loop | twelfth pass, release run |
 | top after the clock tree | setup and hold met | setup -137.5 ps (TNS -162.6 ns), hold -13.2 ps after 6,937 hold buffers, against the routed tile's views | twelfth pass, release run |
 | top global route | no overflow | 755 overflow (453 on M3, 302 on M5), on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -242.5 ps (TNS -308.2 ns), hold -43.6 ps, 1,881.7 mm of wire | twelfth pass, release run |
@@ -217,7 +229,7 @@ error; `signoff run` ends so on an open or failing verdict, and the flat
 timing step reports its slacks without judging them, so the verdicts and
 figures above are read from each step's output.
 
-The RTL of `0f6b954` (section Changed in the twelfth pass) changes both
+The RTL of `0f6b954` (section Changed in the thirteenth pass) changes both
 levels, so its release run starts again from synthesis.
 
 ## RTL freeze
@@ -450,7 +462,7 @@ the tiles without a register. The reset mend was then done again without
 them (`132f824`), and the twelfth pass's release run laid out and signed
 off both levels of that commit (sections Targets and results and Sign-off).
 
-## Changed in the twelfth pass
+## Changed in the thirteenth pass
 
 Two faults of a south-row reset alone in mid-traffic were mended
 (`0f6b954`), each with a bench test that fails on the RTL before it:
@@ -471,8 +483,9 @@ Two faults of a south-row reset alone in mid-traffic were mended
 The interface specification states both rules (sections Reorder window and
 Switched domain). The tile's flow also times `phy_tx_ready` 20 ps later than
 its SDC in every stage (`70f47bd`), so that repair works on the path that
-sign-off found 10.4 ps later than the flow. Both levels need a new layout,
-which had not finished when this was written.
+sign-off found 10.4 ps later than the flow. The thirteenth pass's release
+run laid out and signed off the tile of these changes; its top had not
+finished when this was written (`runs/thirteenth_pass.rst`).
 
 ## Open items
 
@@ -520,18 +533,19 @@ which had not finished when this was written.
   capacitance limit in the allocator; clock slew 71.6 ps at TT on 5 of the
   config decoder's register clock pins against 60 ps, and the decoder's
   port registers skewed by 64.5 ps against 47.05 ps.
-- Tile (twelfth pass, `132f824`): sign-off passes everything but the rtl
-  check and setup, -10.8 ps at SS on 49 endpoints, all from `phy_tx_ready`
-  into the tx data registers. The flow's own timing read -0.4 ps there,
-  since it counts the input delay from a mean-arrival register 10.4 ps
-  earlier than sign-off's, and its ECO sizing found the path's cells in
-  SLVT but for the last AO21; 55 ps of the path lie in one BUFx12f with 37
-  loads. The tx data registers are clocked at 267 to 300 ps (late
-  arrivals at SS) against a median of 287 ps over all registers, not 77 ps
-  early as the eleventh pass's first tile read. The tx outputs keep 32.4
-  ps of setup and the input's hold 44.7 ps at SS (FF not read). The
-  tile's flow now times this input 20 ps later than its SDC (`70f47bd`),
-  which no finished layout has yet used.
+- Tile (thirteenth pass, `0f6b954`): sign-off passes everything but the
+  rtl check and one output, `xbar_in_credit_valid`, 15.3 ps late at SS
+  from the window's select register through the head word's read, the tag
+  compare and the release decision. The flow read that output at -10.0 ps
+  after placement and never aimed its repair at it, since its own worst
+  path stayed the margined `phy_tx_ready` input. A flow margin on this
+  output, as on that input, is the next step; the eleventh pass's first
+  tile missed the same output by 24.6 ps. The tx data registers are still
+  clocked about 31 ps ahead of the flow's reference register for the port
+  budgets.
+- The tile sign-off's mutant draw has a new survivor, 21, which corrupts
+  the window's set of listed sources for one table entry that no south-only
+  window of the bench reaches.
 - The tile's synthesis is not repeatable across clean clones: the two
   release runs' netlists have the same 39,532 cells under other net names
   and connections, and their layouts differ (setup after the ECO stage
