@@ -118,5 +118,9 @@ flow read this output at -10.0 ps after placement and within its own worst
 it. A flow margin on this output, as on the input, is the next step.
 
 The tile sign-off's mutant draw has survivors 13, 21, 27, 91 and 95.
-Survivor 21 is new: it corrupts the window's set of listed sources for one
-table entry, which no south-only window of the bench reaches.
+Survivor 21 was new: it corrupts the window's set of listed sources for one
+table entry, which no south-only window of the bench reached. The absence
+run's third part then gained a window of 32 south-only entries (``8bea285``,
+``a792308``), and ``signoff run signoff/vwr_tile.toml --only
+lock,design,bench,coverage,mutants -j 4`` on a clean clone of ``a792308``
+catches it (``test=absence``); survivors 13, 27, 91 and 95 remain.

@@ -126,7 +126,7 @@ it.
 | latency port to port, no contention | at most 24 cycles | 19, idle, at full rate and from bring-up | eleventh pass, CI, `test=latency` and `test=absence` |
 | bench runs | all pass, under 40 s | 16 of 16 items pass (12 runs, six of them with a second part, 24.0 s of simulation) | eleventh pass, CI |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, each shown to change no output the specification fixes (`tb/README.rst`); survivor 25 of `f5d9d3b`'s run now has a test | eleventh pass, CI |
-| mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (93.3%, 95%); survivors 12, 26, 91 (`tb/README.rst`) | ninth pass, tile sign-off |
+| mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 13, 27, 91, 95 (`tb/README.rst`); survivor 21 of the thirteenth pass's tile sign-off is caught by the absence run's 32-entry case | thirteenth pass, `signoff run signoff/vwr_tile.toml --only lock,design,bench,coverage,mutants -j 4` on a clean clone of `a792308` |
 | coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | eleventh pass, CI |
 | tile setup at placement | within 47 ps of 941 ps | -10.0 ps (the output `xbar_in_credit_valid`), hold +1.2 ps | thirteenth pass, release run |
 | tile after the clock tree | setup and hold met | setup -5.6 ps, hold +4.8 ps | thirteenth pass, release run |
@@ -543,9 +543,6 @@ finished when this was written (`runs/thirteenth_pass.rst`).
   tile missed the same output by 24.6 ps. The tx data registers are still
   clocked about 31 ps ahead of the flow's reference register for the port
   budgets.
-- The tile sign-off's mutant draw has a new survivor, 21, which corrupts
-  the window's set of listed sources for one table entry that no south-only
-  window of the bench reaches.
 - The tile's synthesis is not repeatable across clean clones: the two
   release runs' netlists have the same 39,532 cells under other net names
   and connections, and their layouts differ (setup after the ECO stage
