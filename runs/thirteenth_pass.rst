@@ -124,3 +124,44 @@ run's third part then gained a window of 32 south-only entries (``8bea285``,
 ``a792308``), and ``signoff run signoff/vwr_tile.toml --only
 lock,design,bench,coverage,mutants -j 4`` on a clean clone of ``a792308``
 catches it (``test=absence``); survivors 13, 27, 91 and 95 remain.
+
+Top
+---
+
+The top of ``0f6b954`` against the views of the tile above, in the same
+run, on 8 threads (10 in detailed route):
+
+.. list-table:: Top of ``0f6b954``
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - detailed placement (17:45)
+     - -113.4 ps (TNS -73.1 ns)
+     - -30.1 ps
+     - ideal clocks; 58,796 cells, 8,332 scan flops, 56 clock gates, 61%,
+       SLVT 2.1%; worst the allocation loop from input 3's discard flag into
+       a credit counter of output 4; the twelfth pass read -61.5 ps
+   * - clock tree (18:09)
+     - -187.8 ps (TNS -231.5 ns)
+     - -9.8 ps
+     - 7,552 hold buffers
+   * - global route (18:16)
+     - -288.7 ps (TNS -374.7 ns)
+     - -20.3 ps
+     - 454 overflow before the stage moves the guides of the nets that cross
+       the south tiles to M7 (755 in the twelfth pass); 1,943.6 mm of wire;
+       worst the allocation loop into ``u_input_0.head_data``
+   * - detailed route (19:23)
+     -
+     -
+     - 64 minutes, peak 23.5 GB; 15 markers after its passes
+
+The RTL changes of ``0f6b954`` do not touch the allocator. The allocation
+loop's paths read 52 ps worse at placement than in the twelfth pass and 46
+ps worse at global route, within the spread that placement gives these
+paths from run to run. The ECO stage, finish and GDS, the top's sign-off
+and its own checks had not finished when this record was written; the same
+command over the same folder goes on from there.
