@@ -159,9 +159,9 @@ run, on 8 threads (10 in detailed route):
      -
      - 64 minutes, peak 23.5 GB; 15 markers after its passes
 
-The RTL changes of ``0f6b954`` do not touch the allocator. The allocation
-loop's paths read 52 ps worse at placement than in the twelfth pass and 46
-ps worse at global route, within the spread that placement gives these
-paths from run to run. The ECO stage, finish and GDS, the top's sign-off
+The RTL changes of ``0f6b954`` change no logic of the allocator or the
+input FIFOs (the absent copies that they read stay registers). The
+allocation loop's paths read 52 ps worse at placement than in the twelfth
+pass and 46 ps worse at global route; the cause was not analyzed. The ECO stage, finish and GDS, the top's sign-off
 and its own checks had not finished when this record was written; the same
 command over the same folder goes on from there.
