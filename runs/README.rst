@@ -448,3 +448,25 @@ single runs are in this folder.
      - 42,279 synthesized, 58,531 at placement
      - 9,261.6 (cells)
      - ``twelfth_pass.rst``
+   * - thirteenth pass, release run of ``70f47bd`` (``make signoff``, clean clone, pulled to ``9c05863``)
+     - tile
+     - GDS, sign-off (SIGNOFF OPEN, 23 passed), own checks
+     - output -15.3 (sign-off, SS, ``xbar_in_credit_valid``); every register endpoint met; -16.7 in the flow with ``phy_tx_ready`` 20 ps late
+     - -15.3 (sign-off, ``func``)
+     - +6.1 (sign-off)
+     - 0; 594.4 mm of wire
+     - no marker after the router's passes nor after the ECO stage's route
+     - 40,747 synthesized, 48,759 after the ECO stage
+     - 8,642.7 (cells)
+     - ``thirteenth_pass.rst``
+   * - thirteenth pass, release run
+     - top
+     - detailed route (ECO stage, finish and sign-off still to run)
+     - -288.7 (global route)
+     - -374,700 (global route)
+     - -20.3 (global route)
+     - 454 (nets across the south tiles); 1,943.6 mm
+     - 15 markers after the router's passes
+     - 58,796 at placement
+     -
+     - ``thirteenth_pass.rst``

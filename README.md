@@ -151,6 +151,12 @@ it.
 
 ## Sign-off
 
+The thirteenth pass's tile (RTL of `0f6b954`) gave SIGNOFF OPEN with 23
+checks passed: every check passes but rtl, record and slack, whose only
+miss is the output `xbar_in_credit_valid` at -15.3 ps (`runs/thirteenth_pass.rst`).
+Its top had not reached sign-off when this was written. The table below
+gives the twelfth pass.
+
 Both levels' sign-off ran in the twelfth pass's release run, on the
 databases that run built from the RTL of `132f824` (`runs/twelfth_pass.rst`):
 `signoff run signoff/vwr_tile.toml -j 4`, every check in `func` and
