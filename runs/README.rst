@@ -461,12 +461,12 @@ single runs are in this folder.
      - ``thirteenth_pass.rst``
    * - thirteenth pass, release run
      - top
-     - detailed route (ECO stage, finish and sign-off still to run)
-     - -288.7 (global route)
-     - -374,700 (global route)
-     - -20.3 (global route)
+     - GDS (sign-off still to run)
+     - -259.2 (the flow's own after the ECO stage; -288.7 at global route)
+     - -330,800 (the flow's own)
+     - -9.9 (the flow's own, FF)
      - 454 (nets across the south tiles); 1,943.6 mm
-     - 15 markers after the router's passes
+     - 15 markers after the router's passes, none after the ECO stage's route
      - 58,796 at placement
      -
      - ``thirteenth_pass.rst``

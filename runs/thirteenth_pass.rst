@@ -158,10 +158,22 @@ run, on 8 threads (10 in detailed route):
      -
      -
      - 64 minutes, peak 23.5 GB; 15 markers after its passes
+   * - ECO stage
+     - -259.2 ps
+     - -9.9 ps
+     - before its edits -270.4 ps and -36.4 ps; slew edits 96 SLVT twins,
+       53 sized, 74 buffers; 229 setup sizings in two rounds; 2,674 hold
+       buffers in six rounds, 262 endpoints left for their setup slack; its
+       route ended with no marker
+   * - finish and GDS (20:42)
+     -
+     -
+     - fill, extraction, GDS
 
 The RTL changes of ``0f6b954`` change no logic of the allocator or the
 input FIFOs (the absent copies that they read stay registers). The
 allocation loop's paths read 52 ps worse at placement than in the twelfth
-pass and 46 ps worse at global route; the cause was not analyzed. The ECO stage, finish and GDS, the top's sign-off
-and its own checks had not finished when this record was written; the same
-command over the same folder goes on from there.
+pass and 46 ps worse at global route; the cause was not analyzed. The top's sign-off and its own checks had started at
+20:42 UTC and had not finished when this record was written; the same
+command over the same folder goes on from there, and runs no layout stage
+again.

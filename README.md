@@ -154,7 +154,7 @@ it.
 The thirteenth pass's tile (RTL of `0f6b954`) gave SIGNOFF OPEN with 23
 checks passed: every check passes but rtl, record and slack, whose only
 miss is the output `xbar_in_credit_valid` at -15.3 ps (`runs/thirteenth_pass.rst`).
-Its top had not reached sign-off when this was written. The table below
+Its top reached GDS (the flow's own setup -259.2 ps, hold -9.9 ps, no router marker), and its sign-off had not finished when this was written. The table below
 gives the twelfth pass.
 
 Both levels' sign-off ran in the twelfth pass's release run, on the
