@@ -91,24 +91,30 @@ proc read_constraints {mode} {
   flow_input_margins $mode
 }
 
-# A level may have the flow time some inputs later than its SDC does
-# (flow_input_margins: mode, clock, then port pattern and max delay in ps
-# pairs), where sign-off has read them later than the flow's own timing. Only
-# the flow's stages read these; sign-off reads the SDC alone.
+# A level may have the flow time some inputs later, and require some outputs
+# earlier, than its SDC does (flow_input_margins and flow_output_margins:
+# mode, clock, then port pattern and max delay in ps pairs), where sign-off
+# has read them worse than the flow's own timing. Only the flow's stages read
+# these; sign-off reads the SDC alone.
 proc flow_input_margins {mode} {
-  global flow_input_margins
-  if {![info exists flow_input_margins] || ![dict exists $flow_input_margins $mode]} {
+  flow_port_margins $mode flow_input_margins set_input_delay
+  flow_port_margins $mode flow_output_margins set_output_delay
+}
+
+proc flow_port_margins {mode variable command} {
+  upvar #0 $variable margins
+  if {![info exists margins] || ![dict exists $margins $mode]} {
     return
   }
-  lassign [dict get $flow_input_margins $mode] clock pairs
+  lassign [dict get $margins $mode] clock pairs
   set reference [at_mean_arrival $clock]
   foreach {pattern max_delay} $pairs {
     set ports [get_ports $pattern]
     if {[llength $ports] == 0} {
-      error "flow input margin: no port matches $pattern"
+      error "flow port margin: no port matches $pattern"
     }
-    set_input_delay {*}$reference -max $max_delay $ports
-    puts "flow input margin: $pattern at $max_delay ps ($mode)"
+    $command {*}$reference -max $max_delay $ports
+    puts "flow port margin: $command $pattern at $max_delay ps ($mode)"
   }
 }
 

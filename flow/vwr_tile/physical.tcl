@@ -19,6 +19,16 @@ set flow_input_margins {
   func {core_clk {phy_tx_ready 695}}
 }
 
+# The thirteenth pass's tile missed the output xbar_in_credit_valid at
+# sign-off by 15.3 ps (579 ps from the launching clock to the pin where the
+# 350 ps budget leaves 564), from the window's select register through the
+# head word's read, the tag compare and the release decision. The flow read
+# it at -10.0 ps after placement, inside its own worst, so repair never
+# aimed at it. The flow therefore requires it 20 ps earlier than the SDC.
+set flow_output_margins {
+  func {core_clk {xbar_in_credit_valid 370}}
+}
+
 # pins, in bit order from west to east
 set pin_layer M5
 set pin_size {0.024 0.48}
