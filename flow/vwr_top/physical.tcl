@@ -1,5 +1,8 @@
 # sessions
-set thread_count 4
+# The top's stages run after the tile's layout, beside the tile's sign-off
+# (4 jobs), so they take 10 threads, and the detailed route, which is most of
+# the top's run time and follows the tile's checks, 14.
+set thread_count 10
 
 # tile views, written from the tile's latest database
 set macro_views {
@@ -235,10 +238,9 @@ set grt_repair 0
 set lift_guides_over_blocks M7
 
 # detailed route
-# Five passes, as at the tile, on more threads than the other stages, since
-# the router is most of the top's run time.
+# Five passes, as at the tile, on more threads than the other stages.
 set route_iterations 4
-set route_thread_count 10
+set route_thread_count 14
 # up to 31 passes in the ECO stage's route, as at the tile: in the tenth pass
 # its fifth pass ended with 1 marker, falling from 23 at the fourth
 set eco_route_iterations 30
