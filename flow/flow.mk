@@ -38,7 +38,7 @@ define flow_level
 $(3) ?= build/$(2)
 $(1)_DESIGN := flow/$(2)/design.tcl
 $(1)_RTL := $$(call flow_rtl,$(2))
-$(1)_PHYSICAL := flow/$(2)/physical.tcl $$(wildcard flow/$(2)/*.sdc)
+$(1)_PHYSICAL := flow/$(2)/physical.tcl $$(wildcard flow/$(2)/*.sdc) $$(wildcard flow/$(2)/*.tcl)
 
 $$($(3))/1_synth.v: $$(call stamps,$$($(1)_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/flop_map.v flow/common/clock_gate_asap7.sv $$($(1)_DESIGN))
 	mkdir -p $$($(3))/logs
@@ -66,7 +66,7 @@ $$($(3))/3_4_resized.odb: $$($(3))/3_3_place_gp.odb $$(call stamps,flow/common/r
 $$($(3))/3_5_place_dp.odb: $$($(3))/3_4_resized.odb $$(call stamps,flow/common/detail.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),detail,3_5_place_dp)
 
-$$($(3))/4_1_cts.odb: $$($(3))/3_5_place_dp.odb $$(call stamps,flow/common/cts.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
+$$($(3))/4_1_cts.odb: $$($(3))/3_5_place_dp.odb $$(call stamps,flow/common/cts.tcl flow/common/capture_skew.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))
 	$$(call flow_openroad,$(2),$$($(3)),cts,4_1_cts)
 
 $$($(3))/5_1_grt.odb: $$($(3))/4_1_cts.odb $$(call stamps,flow/common/global_route.tcl $$(FLOW_COMMON) $$($(1)_PHYSICAL))

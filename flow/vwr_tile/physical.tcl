@@ -96,6 +96,18 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# The tx registers that capture phy_tx_ready hang on an early branch of the
+# tree: on the fourteenth pass's tile about 80 ps before sign-off's
+# reference register, where the input missed by 7.5 ps. Their clocks are
+# moved 30 ps later after the tree (flow/common/capture_skew.tcl). From that
+# pass's placement, the step moved 130 registers on 18 clock nets by 34 ps,
+# and global route read -1.0 ps (TNS -1.0 ps) against -61.7 ps (TNS
+# -7.80 ns), with 726 hold buffers at that stage against 44.
+set capture_skew {phy_tx_ready 30}
+set capture_skew_buffer BUFx12f_ASAP7_75t_L
+set hooks {
+  cts_after flow/vwr_tile/cts_after.tcl
+}
 set clock_min_layer M4
 
 # hold, with room for the copies' flat timing at the top
