@@ -470,3 +470,14 @@ single runs are in this folder.
      - 58,796 at placement
      -
      - ``thirteenth_pass.rst``
+   * - fourteenth pass, release run of ``8489cff`` (``make signoff``, clean clone, pulled to ``5c3110c``)
+     - tile
+     - GDS, sign-off (SIGNOFF FAIL, 22 passed; ir fails), own checks
+     - -7.5 (sign-off, SS, ``phy_tx_ready`` into the tx registers); -74.2 in the flow with that input 20 ps late and a later reference register
+     - -56.8 (sign-off, ``func``)
+     - +0.02 (sign-off)
+     - 0; 594.5 mm of wire at global route
+     - 29 markers after the router's passes, none after the ECO stage's route
+     - 40,747 synthesized, 48,915 after the ECO stage
+     - 8,666 (cells)
+     - ``fourteenth_pass.rst``

@@ -16,15 +16,27 @@ clamps.
 ## Targets and results
 
 Nothing is signed off. The figures come from the runs named in the last
-column. The tile's rows give the thirteenth pass's release run, which laid
+column. The tile's rows give the fourteenth pass's release run, which laid
 out and signed off the tile of `0f6b954` (the south-reset mends, section
-Changed in the thirteenth pass, with the tile flow of `70f47bd`): SIGNOFF OPEN,
-23 checks passed, output setup -15.3 ps on one output
-(`runs/thirteenth_pass.rst`). The top's rows give the twelfth pass's
-release run of `132f824`, since the top of `0f6b954` had not finished its
-layout and sign-off when this was written; `runs/thirteenth_pass.rst`
-records how far it went.
+Changed in the thirteenth pass) with the tile flow of `8489cff` (section
+Changed in the fourteenth pass): SIGNOFF FAIL, 22 checks passed, setup
+-7.5 ps on 12 endpoints from `phy_tx_ready` and a static VSS drop of 0.321%
+against 0.3% (`runs/fourteenth_pass.rst`). The top's rows give the twelfth
+pass's release run of `132f824`, the last top that was signed off: the
+thirteenth pass's top of `0f6b954` reached GDS but its build folder was gone
+before its sign-off, and the fourteenth pass's top, against the tile above,
+had not finished its layout when this was written
+(`runs/fourteenth_pass.rst` records how far it went).
 
+- **Fourteenth pass, release run**: `make signoff` in a clean clone of
+  `8489cff`, pulled to `5c3110c` (the top's thread counts) before the
+  top's first layout stage: the tile to GDS, its views, `signoff run
+  signoff/vwr_tile.toml -j 4`, `make scan-sim-tile` and `make
+  tile-check`, then the top's layout (`runs/fourteenth_pass.rst`).
+- **Fourteenth pass, function**: `signoff run signoff/vwr_top.toml --only
+  lock,design,bench,coverage,mutants -j 4` on a clean clone of `8489cff`,
+  and `.ci/run` on a clean clone of `5c3110c` (15 of 15 steps passed)
+  (`runs/fourteenth_pass.rst`).
 - **Thirteenth pass, release run**: `make signoff` in a clean clone of
   `70f47bd`, pulled to `9c05863` (bench, model and records only) before
   the tile's sign-off: the tile to GDS, its views, `signoff run
@@ -126,16 +138,16 @@ it.
 | latency port to port, no contention | at most 24 cycles | 19, idle, at full rate and from bring-up | eleventh pass, CI, `test=latency` and `test=absence` |
 | bench runs | all pass, under 40 s | 16 of 16 items pass (12 runs, six of them with a second part, 24.0 s of simulation) | eleventh pass, CI |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 4, 97, 106, 108, each shown to change no output the specification fixes (`tb/README.rst`); survivor 25 of `f5d9d3b`'s run now has a test | eleventh pass, CI |
-| mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 13, 27, 91, 95 (`tb/README.rst`); survivor 21 of the thirteenth pass's tile sign-off is caught by the absence run's 32-entry case | thirteenth pass, `signoff run signoff/vwr_tile.toml --only lock,design,bench,coverage,mutants -j 4` on a clean clone of `a792308` |
+| mutants, tile draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; survivors 13, 27, 91, 95 (`tb/README.rst`) | fourteenth pass, release run, tile sign-off |
 | coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | eleventh pass, CI |
-| tile setup at placement | within 47 ps of 941 ps | -10.0 ps (the output `xbar_in_credit_valid`), hold +1.2 ps | thirteenth pass, release run |
-| tile after the clock tree | setup and hold met | setup -5.6 ps, hold +4.8 ps | thirteenth pass, release run |
-| tile global route | no overflow | 0 overflow, setup -24.8 ps with `phy_tx_ready` timed 20 ps late (TNS -1.15 ns), hold +4.8 ps, 594.4 mm of wire | thirteenth pass, release run |
-| tile detailed route | no marker | no marker after the router's passes (38 min) nor after the ECO stage's route; routing, drc and lvs pass by sign-off | thirteenth pass, release run |
-| tile timing, routed and extracted | setup and hold met at every corner | by sign-off, every register endpoint met at every corner; output setup -15.3 ps at SS in `func` on `xbar_in_credit_valid`, from the window's select register through the release decision; hold +6.1 ps. The `phy_tx_ready` paths, -10.8 ps in the twelfth pass, now meet setup (`runs/thirteenth_pass.rst`) | thirteenth pass, release run |
-| tile cells | about 27,000 | 40,747 synthesized, 48,759 after the ECO stage with taps, hold and slew buffers | thirteenth pass, release run, `make tile-check`, `runs/window_depth.rst` |
-| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 61.3% of the core after the ECO stage | thirteenth pass, release run, `make tile-check` |
-| SLVT share | at most 32% at each level | tile 1.5% after its ECO stage (thirteenth pass); top 2.22% after its ECO stage (twelfth pass) | release runs, `make tile-check` and the top's ECO report |
+| tile setup at placement | within 47 ps of 941 ps | +0.6 ps with `xbar_in_credit_valid` required 20 ps early (the worst path), hold +1.3 ps | fourteenth pass, release run |
+| tile after the clock tree | setup and hold met | setup -16.2 ps on `phy_tx_ready`, timed 20 ps late, hold +5.0 ps after 1,410 hold buffers | fourteenth pass, release run |
+| tile global route | no overflow | 0 overflow, setup -61.7 ps on `phy_tx_ready` timed 20 ps late (TNS -7.80 ns), hold +5.1 ps, 594.5 mm of wire | fourteenth pass, release run |
+| tile detailed route | no marker | 29 markers after the router's passes (64 min), none after the ECO stage's route; routing, drc and lvs pass by sign-off | fourteenth pass, release run |
+| tile timing, routed and extracted | setup and hold met at every corner | by sign-off: setup -7.5 ps at SS in `func` on 12 of 25,401 endpoints, all from `phy_tx_ready` into the tx registers, which are clocked about 80 ps before the reference register of the port budgets; every other endpoint and every output meets setup, `xbar_in_credit_valid` (-15.3 ps in the thirteenth pass) too; hold +0.02 ps. The flow's own after its ECO stage read -74.2 ps on the same input with its 20 ps margin, since its reference register, chosen with three corners in one session, is clocked 47 ps later than sign-off's (`runs/fourteenth_pass.rst`) | fourteenth pass, release run |
+| tile cells | about 27,000 | 40,747 synthesized, 48,915 after the ECO stage with taps, hold and slew buffers | fourteenth pass, release run, `make tile-check`, `runs/window_depth.rst` |
+| tile outline | 2:1 at 52% with scan flops | 171.18 x 85.59 um, 61.5% of the core after the ECO stage | fourteenth pass, release run, `make tile-check` |
+| SLVT share | at most 32% at each level | tile 1.4% after its ECO stage (fourteenth pass); top 2.22% after its ECO stage (twelfth pass) | release runs, `make tile-check` and the top's ECO report |
 | top setup at placement | within 47 ps of 941 ps | -61.5 ps (TNS -33.6 ns), hold -15.9 ps at FF, ideal clocks; worst the column-3 PHY clamp enable into `phy7_tx_data`, then the allocation loop | twelfth pass, release run |
 | top after the clock tree | setup and hold met | setup -137.5 ps (TNS -162.6 ns), hold -13.2 ps after 6,937 hold buffers, against the routed tile's views | twelfth pass, release run |
 | top global route | no overflow | 755 overflow (453 on M3, 302 on M5), on the nets that cross the south tiles, whose guides the stage then moves to M7; setup -242.5 ps (TNS -308.2 ns), hold -43.6 ps, 1,881.7 mm of wire | twelfth pass, release run |
@@ -144,48 +156,48 @@ it.
 | top cells of its own | about 17,000 | 42,279 synthesized with the key copies; 58,531 after placement with scan, taps and repair | twelfth pass, release run |
 | top outline | two rows of four tiles, channels of at most 12 um | 744.0 x 280.8 um, channels 11.664 to 11.988 um, spine 85.86 um (59.94 um before the fourth pass) | fourth pass, `runs/fourth_pass.rst` |
 | window depth W | 4 to 10, nearest 27,000 placed | 4 | `runs/window_depth.rst` |
-| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the twelfth pass's routed tile (3,198 bits) and 32 of 32 on its routed top (3,459 bits) | `make scan-sim-tile scan-sim-top` |
+| scan chains | 4 per tile, 32 at the top, each shifts | 4 of 4 on the fourteenth pass's routed tile (3,138 to 3,139 flops a chain, 3,200 bits shifted); 32 of 32 on the twelfth pass's routed top (3,459 bits) | `make scan-sim-tile scan-sim-top` |
 | reset, four-state | no control output unknown after reset | none unknown, 8 ports, in the twelfth pass's release run and in every CI run | `make xsim-reset` |
 | isolation | no unknown past a clamp with the south row unknown | pass on the twelfth pass's routed top: 1,214 clamp outputs defined, north ports pass 16 frames each; the clamp check finds each of the 1,208 south tile outputs on the A pin of its own clamp cell | `make xsim-iso XSIM_NETLIST=build/vwr_top/final.v` |
-| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile, fed where the top's grid reaches it: the own maps give VDD 0.227% and VSS 0.230% at 21.83 mW, and sign-off's ir passes (VDD 0.17%, VSS 0.19%); top, routed: the own maps give VDD 1.457%, VDD_SW 1.686% and VSS 1.543%, and sign-off's ir passes | twelfth pass, release run (`runs/twelfth_pass.rst`), `make ir-tile ir-top` |
+| static IR drop at the workload's power | 0.3% in the tile, 2.1% at the top | tile of the fourteenth pass: sign-off's ir fails, VSS 0.321% (2.25 mV) and VDD 0.267%, both worst at three of the tree's delay buffers and a leaf buffer side by side in one row, at 9.04 mW; tile of the twelfth pass, fed where the top's grid reaches it: the own maps give VDD 0.227% and VSS 0.230% at 21.83 mW, and sign-off's ir passed (VDD 0.17%, VSS 0.19%); top, routed (twelfth pass): the own maps give VDD 1.457%, VDD_SW 1.686% and VSS 1.543%, and sign-off's ir passes | fourteenth pass, release run, tile sign-off; twelfth pass, release run (`runs/twelfth_pass.rst`), `make ir-tile ir-top` |
 
 ## Sign-off
 
-The thirteenth pass's tile (RTL of `0f6b954`) gave SIGNOFF OPEN with 23
-checks passed: every check passes but rtl, record and slack, whose only
-miss is the output `xbar_in_credit_valid` at -15.3 ps (`runs/thirteenth_pass.rst`).
-Its top reached GDS (the flow's own setup -259.2 ps, hold -9.9 ps, no router marker), and its sign-off had not finished when this was written. The table below
-gives the twelfth pass.
+The fourteenth pass's tile (RTL of `0f6b954`, tile flow of `8489cff`) gave
+SIGNOFF FAIL with 22 checks passed, in `signoff run signoff/vwr_tile.toml
+-j 4` in that pass's release run, every check in `func` and `shift` at SS,
+TT and FF: ir fails (VSS 0.321% against 0.3%), and slack (-7.5 ps on 12
+endpoints from `phy_tx_ready`), rtl and record are open
+(`runs/fourteenth_pass.rst`). The top's column gives the twelfth pass, the
+last top signed off; the thirteenth pass's top of `0f6b954` reached GDS but
+was never signed off, and the fourteenth pass's top was still in its layout
+when this was written.
 
-Both levels' sign-off ran in the twelfth pass's release run, on the
-databases that run built from the RTL of `132f824` (`runs/twelfth_pass.rst`):
-`signoff run signoff/vwr_tile.toml -j 4`, every check in `func` and
-`shift` at SS, TT and FF, and `signoff run signoff/vwr_top.toml -j 11`,
-every check in `func`, `func_iso` and `shift` at SS, TT and FF. The tile's
-verdict was SIGNOFF FAIL with 21 checks passed: ir and electrical failed
-only because their pending rows had nothing left to cover, and are
-removed, and slack is open. The top's was SIGNOFF FAIL with 22 checks
-passed: routing failed only on its stale pending row, now removed, and
-every other failing check is open on its row. lock is not applicable in
-the clone, which has no locked limits beside it.
+The twelfth pass's top sign-off ran in its release run, on the databases
+that run built from the RTL of `132f824` (`runs/twelfth_pass.rst`):
+`signoff run signoff/vwr_top.toml -j 11`, every check in `func`,
+`func_iso` and `shift` at SS, TT and FF. Its verdict was SIGNOFF FAIL with
+22 checks passed: routing failed only on its stale pending row, now
+removed, and every other failing check is open on its row. lock is not
+applicable in the clones, which have no locked limits beside them.
 
-| check | tile (twelfth pass, release run) | top (twelfth pass, release run) |
+| check | tile (fourteenth pass, release run) | top (twelfth pass, release run) |
 |---|---|---|
 | lock | see above | see above |
 | design | pass | pass |
 | bench, coverage | pass (14 of 14) | pass (16 of 16) |
-| mutants | pass; survivors 13, 26, 91, 95 | pass; survivors 4, 97, 106, 108 |
+| mutants | pass; survivors 13, 27, 91, 95 | pass; survivors 4, 97, 106, 108 |
 | size, structure, placement, grid | pass | pass |
 | crossings | pass | pass |
 | equiv | pass | pass (6 of 6), with the tiles' `scan_in` pins held at 0 |
 | gatesim | pass (22 of 22) | pass (24 of 24) |
 | rtl | open: every flop holds the inverse of its RTL register (see Open items) | open: the same cause |
 | lvs, routing, drc | pass | pass (drc: no judged marker in 435 of 2,175 windows) |
-| slack | open: setup -10.8 ps at SS in `func` on 49 endpoints from `phy_tx_ready` into the tx data registers; hold +7.7 ps | open: setup -203.4 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -26.0 ps at SS; hold -17.1 ps at FF in `func`, -14.7 ps in `func_iso` and -22.0 ps at SS in `shift`, every worst path from an input port into a tile |
+| slack | open: setup -7.5 ps at SS in `func` on 12 endpoints from `phy_tx_ready` into the tx registers; hold +0.02 ps | open: setup -203.4 ps at SS in `func` and `func_iso`, met at TT and FF; output setup -26.0 ps at SS; hold -17.1 ps at FF in `func`, -14.7 ps in `func_iso` and -22.0 ps at SS in `shift`, every worst path from an input port into a tile |
 | electrical | pass | open: 102 pins over the slew limit at SS (worst 0.4881 ns), 3 outputs over their capacitance limit |
 | clocks | pass | open: clock slew 71.6 ps at TT on 5 register clock pins of the config decoder; port skew 64.5 ps at SS against 47.05 ps (`u_config.cfg_wdata[7]`) |
-| power | pass: 8.75 mW at TT | pass: 93.5 mW at TT, each tile at 8.754 mW |
-| ir | pass | pass |
+| power | pass: 9.04 mW at TT | pass: 93.5 mW at TT, each tile at 8.754 mW |
+| ir | fail in the run, now open on its row: static drop on VSS 0.321% against 0.3% (VDD 0.267%), at a row of the tree's delay buffers | pass |
 | corners, parasitics | pass | pass |
 | sdc, constrained, exceptions | pass | pass |
 | macros | not applicable | pass |
@@ -235,8 +247,14 @@ error; `signoff run` ends so on an open or failing verdict, and the flat
 timing step reports its slacks without judging them, so the verdicts and
 figures above are read from each step's output.
 
-The RTL of `0f6b954` (section Changed in the thirteenth pass) changes both
-levels, so its release run starts again from synthesis.
+The fourteenth pass's release run is `make signoff` in a clean clone of
+`8489cff` with an empty build folder, started at 21:44 UTC on 2026-12-24
+and pulled to `5c3110c` at 22:09, before the top's first layout stage
+(`runs/fourteenth_pass.rst`): tile synthesis, top synthesis, the tile to
+GDS and its views passed by 00:31 UTC on 25 December; the tile's sign-off
+(SIGNOFF FAIL, 22 checks passed, 44 minutes on 4 cores), scan shift (4 of 4
+chains) and floorplan check (61.5% of the core, SLVT 1.4%) by 01:17, beside
+the top's layout, which had not reached GDS when this was written.
 
 ## RTL freeze
 
@@ -490,8 +508,26 @@ The interface specification states both rules (sections Reorder window and
 Switched domain). The tile's flow also times `phy_tx_ready` 20 ps later than
 its SDC in every stage (`70f47bd`), so that repair works on the path that
 sign-off found 10.4 ps later than the flow. The thirteenth pass's release
-run laid out and signed off the tile of these changes; its top had not
-finished when this was written (`runs/thirteenth_pass.rst`).
+run laid out and signed off the tile of these changes; its top reached GDS,
+and its build folder was gone before the top's sign-off
+(`runs/thirteenth_pass.rst`).
+
+## Changed in the fourteenth pass
+
+No RTL changed. The tile's flow requires the output `xbar_in_credit_valid`
+20 ps earlier than its SDC (`8489cff`), as it times `phy_tx_ready` 20 ps
+later, and the top's stages run on 10 threads and its detailed routes on 14
+(`5c3110c`). The fourteenth pass's release run laid out the RTL of
+`0f6b954` again with these: its tile meets setup on that output at
+sign-off (-15.3 ps in the thirteenth pass) and misses by 7.5 ps on 12
+endpoints from `phy_tx_ready`, and its static VSS drop is over the limit
+(`runs/fourteenth_pass.rst`).
+
+After that run's tile, the tile's flow clocks the registers that capture
+`phy_tx_ready` 30 ps later after the tree (`af2933d`,
+`flow/common/capture_skew.tcl`). Run from the same placement through global
+route only, the tile read -1.0 ps (TNS -1.0 ps) there, against -61.7 ps
+(TNS -7.80 ns) without it; no layout of both levels has this step yet.
 
 ## Open items
 
@@ -539,16 +575,24 @@ finished when this was written (`runs/thirteenth_pass.rst`).
   capacitance limit in the allocator; clock slew 71.6 ps at TT on 5 of the
   config decoder's register clock pins against 60 ps, and the decoder's
   port registers skewed by 64.5 ps against 47.05 ps.
-- Tile (thirteenth pass, `0f6b954`): sign-off passes everything but the
-  rtl check and one output, `xbar_in_credit_valid`, 15.3 ps late at SS
-  from the window's select register through the head word's read, the tag
-  compare and the release decision. The flow read that output at -10.0 ps
-  after placement and never aimed its repair at it, since its own worst
-  path stayed the margined `phy_tx_ready` input. A flow margin on this
-  output, as on that input, is the next step; the eleventh pass's first
-  tile missed the same output by 24.6 ps. The tx data registers are still
-  clocked about 31 ps ahead of the flow's reference register for the port
-  budgets.
+- Tile (fourteenth pass, `0f6b954` with the flow of `8489cff`): sign-off
+  passes everything but rtl, slack and ir. Setup misses by 7.5 ps on 12
+  endpoints from `phy_tx_ready` into the tx registers (`u_tx.stall_reg`,
+  `u_tx.tx_data`), which hang on the free registers' branch of the tree
+  behind six of the builder's delay buffers and are clocked about 80 ps
+  before sign-off's reference register for the port budgets, two clock-gate
+  levels deep; the thirteenth pass's tree had them about 31 ps ahead of the
+  flow's reference, and its tile met this input. The flow picks its
+  reference register with three corners in one session and took one 47 ps
+  later than sign-off's, so it read the input at -74.2 ps. Since `af2933d`
+  the tile's flow clocks the registers that capture `phy_tx_ready` 30 ps
+  later after the tree; from this pass's placement its global route then
+  read -1.0 ps against -61.7 ps, and it has not been routed or signed off. The static drop on VSS is 0.321% against 0.3%
+  (2.25 mV), at three of the builder's delay buffers and a leaf buffer side
+  by side in one row; the next worst 10 um square reads 1.38 mV, so
+  spreading the tree's buffers is the next step there. The thirteenth
+  pass's tile passed ir and missed only the output `xbar_in_credit_valid`
+  (-15.3 ps), which the flow's output margin has mended.
 - The tile's synthesis is not repeatable across clean clones: the two
   release runs' netlists have the same 39,532 cells under other net names
   and connections, and their layouts differ (setup after the ECO stage
