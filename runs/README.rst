@@ -481,3 +481,14 @@ single runs are in this folder.
      - 40,747 synthesized, 48,915 after the ECO stage
      - 8,666 (cells)
      - ``fourteenth_pass.rst``
+   * - fourteenth pass, release run
+     - top
+     - detailed route (stopped in its second pass at a session's end)
+     - -228.1 (the flow's own at global route; -129.7 after the tree)
+     - -287,900 (the flow's own at global route)
+     - -50.5 (the flow's own at global route, FF)
+     - 606 (nets across the south tiles); 1,895.6 mm
+     - 29,407 after the router's first pass
+     - 58,883 at placement
+     -
+     - ``fourteenth_pass.rst``

@@ -145,3 +145,54 @@ the margined output ``xbar_in_credit_valid``, hold +4.2 ps, no overflow,
 tree-stage reference register also moved (312.1 ps against 285.8 ps), so
 only part of the gain is the step's. Detailed routing and sign-off of this
 flow wait for the next release run.
+
+Top
+---
+
+The top of ``0f6b954`` with the flow of ``5c3110c``, against the views of
+the tile above, in the same run (10 threads, 14 in detailed route):
+
+.. list-table:: Top of ``0f6b954``
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - notes
+   * - detailed placement (00:55)
+     - -81.4 ps (TNS -19.6 ns)
+     - -17.6 ps
+     - ideal clocks; 58,883 cells, 61%, SLVT 1.1%; worst the allocation
+       loop from ``u_input_7.discard_flag`` into a credit counter of
+       output 0 (the thirteenth pass: -113.4 ps, TNS -73.1 ns)
+   * - clock tree (01:35)
+     - -129.7 ps (TNS -140.6 ns)
+     - -4.6 ps
+     - 7,388 hold buffers (the thirteenth pass: -187.8 ps, 7,552); the
+       stage's hold repair alone took about half an hour on one thread
+   * - global route (01:45)
+     - -228.1 ps (TNS -287.9 ns)
+     - -50.5 ps
+     - 606 overflow (302 on M3, 302 on M5, 2 on M4) before the stage moves
+       guides across the tiles to M7 (6 on 6 nets); 1,895.6 mm of wire;
+       worst the allocation loop from ``u_allocator.port[3].output_stalled``
+       into ``u_input_7.head_data``; hold worst from ``phy0_rx_data[118]``
+       into a tile (the thirteenth pass: -288.7 ps, -20.3 ps, 454 overflow)
+   * - detailed route (from 01:45)
+     -
+     -
+     - first pass 27.7 minutes on 14 threads, 29,407 markers, peak 23.9 GB;
+       still in its second pass at 02:54 UTC, when this record was written
+       and the session's run was left to be stopped
+
+The top's stages from the clock tree on read better setup than the
+thirteenth pass's top of the same RTL (placement, tree and global route by
+32 to 61 ps), against a tile whose views differ from that pass's; the hold
+at global route, -50.5 ps on inputs into the tiles, is worse, and the
+cause was not analyzed. The run's databases up to global route are saved
+in the release run's build folder, from which ``make signoff`` goes on
+with the detailed route; no stage before it runs again. The top's sign-off
+and own checks have not run on this layout.
+
+``.ci/run`` on a clean clone of ``fa1bb18`` (the capture-skew step and
+these records) with an empty home: 15 passed, 0 failed.
