@@ -35,8 +35,8 @@ had not finished its layout when this was written
   tile-check`, then the top's layout (`runs/fourteenth_pass.rst`).
 - **Fourteenth pass, function**: `signoff run signoff/vwr_top.toml --only
   lock,design,bench,coverage,mutants -j 4` on a clean clone of `8489cff`,
-  and `.ci/run` on a clean clone of `5c3110c` (15 of 15 steps passed)
-  (`runs/fourteenth_pass.rst`).
+  and `.ci/run` on clean clones of `5c3110c` and `fa1bb18` (15 of 15
+  steps passed in each) (`runs/fourteenth_pass.rst`).
 - **Thirteenth pass, release run**: `make signoff` in a clean clone of
   `70f47bd`, pulled to `9c05863` (bench, model and records only) before
   the tile's sign-off: the tile to GDS, its views, `signoff run
@@ -254,7 +254,10 @@ and pulled to `5c3110c` at 22:09, before the top's first layout stage
 GDS and its views passed by 00:31 UTC on 25 December; the tile's sign-off
 (SIGNOFF FAIL, 22 checks passed, 44 minutes on 4 cores), scan shift (4 of 4
 chains) and floorplan check (61.5% of the core, SLVT 1.4%) by 01:17, beside
-the top's layout, which had not reached GDS when this was written.
+the top's layout: placement at 00:55, the tree at 01:35, global route at
+01:45 (-228.1 ps, hold -50.5 ps, 606 overflow before the guides move to
+M7), and its detailed route was in its second pass when this was written.
+The same command over the same folder goes on from that route.
 
 ## RTL freeze
 
